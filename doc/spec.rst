@@ -1,0 +1,473 @@
+Obelisk-OFM specification
+=========================
+
+Obelisk-OFM checks that the front camera's video is alive and plausible. It matches every
+8x8 block of the live 640x360 frame against the previous frame, compares the measured
+motion with the motion that the vehicle's yaw rate and wheel speed predict, and reports
+frozen, misaligned or untextured video to the safety manager once a frame. It is one flat
+IHP SG13G2 block, ``obelisk_ofm``, closed at 117.5 MHz at the slow corner (1.08 V,
+125 C), with about 32,000 cells and 13 SRAM macros. The ports, registers and reset rules
+are in the interface page (Obelisk-OFM interface). The Python reference model in
+``model/`` implements every rule of this page bit for bit.
+
+Data flow
+---------
+
+The two video streams cross into the core clock through one asynchronous FIFO each. The
+line writer packs four beats into one 64-bit word of eight pixels, keeps the row and
+column of each stream, checks the streams, and writes live words into the live banks and
+previous-frame words into the previous banks. When the rows that a block row's search
+needs are in the banks, the block scheduler searches the 80 blocks of that row in raster
+order. For each block, the template unit loads the block's eight live rows, the window
+fetch reads three consecutive words of one previous-frame row per cycle, and 16 SAD lanes
+compare the template row with 16 horizontal offsets of that 24-pixel window. The merge
+unit reduces the lanes to the block's best and second-best match while the next block
+runs. The flow predictor gives each block the flow that the vehicle's motion predicts,
+the voting unit classes the block and keeps region tallies, and the outlier log stores
+the blocks whose motion disagrees, for the AXI4-Lite port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Clock
+   * - ``obelisk_ofm``
+     - top level, port registers, wiring
+     - all
+   * - ``ofm_clock_reset``
+     - reset synchronizers, AXI clock divider and gate, scan bypasses
+     - all
+   * - ``ofm_video_fifo`` (2)
+     - asynchronous FIFO, 16 entries of 18 bits, Gray pointers
+     - video to core
+   * - ``ofm_line_writer``
+     - packing, row and column counts, stream checks, frame pairing, bank writes
+     - core
+   * - ``ofm_block_scheduler``
+     - block order, row availability, candidate sequence, edge masks, block time
+     - core
+   * - ``ofm_window_fetch``
+     - previous-bank addresses, write-conflict stall, DOUT capture, window multiplexer
+     - core
+   * - ``ofm_template``
+     - double-buffered template loaded from the live banks
+     - core
+   * - ``ofm_sad_lane`` (``LANES``)
+     - eight absolute differences, adder tree, accumulator, best and second best
+     - core
+   * - ``ofm_best_merge``
+     - reduces the lanes to the block result
+     - core
+   * - ``ofm_flow_predictor``
+     - sample register and checks, expected flow of each block
+     - core
+   * - ``ofm_vote``
+     - block classes, 12 region tallies, frame verdict
+     - core
+   * - ``ofm_outlier_log``
+     - log RAM writes and reads
+     - core
+   * - ``ofm_axi_regs``
+     - AXI4-Lite slave and register file
+     - ``clk_axi``
+   * - ``ofm_sram_512x64``, ``ofm_sram_256x64``
+     - SRAM wrappers, BIST pins tied off, ``A_DLY`` tied to 1
+     - core
+   * - ``ofm_clock_gate``
+     - clock-gate wrapper on ``sg13g2_slgcp_1``
+     -
+   * - ``ofm_sync``
+     - two-flop synchronizer wrapper
+     -
+
+``LANES`` sizes the design. 16 lanes are planned and 12 to 16 are accepted, but only 16
+lanes fit the 280-cycle block budget below.
+
+Pixels and line buffers
+-----------------------
+
+A beat carries the pixels of columns ``2k`` (bits 7:0) and ``2k+1`` (bits 15:8). Four
+beats form word ``w`` of a row, which holds column ``8w+j`` in bits ``8j+7:8j``, so a row
+is 80 words. Rows are grouped into block rows of eight rows, and a frame has 45 block rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Contents
+     - Bank of a word
+     - Address
+     - Words used
+   * - ``u_prev_bank[0..7]``, 512x64
+     - 32 previous-frame rows (4 block rows)
+     - ``w mod 8``
+     - ``(slot x 8 + y mod 8) x 10 + w / 8``
+     - 320
+   * - ``u_live_bank[0..3]``, 512x64
+     - 24 live rows (3 block rows)
+     - ``y mod 4``
+     - ``(y mod 24) / 4 x 80 + w``
+     - 480
+   * - ``u_log_ram``, 256x64
+     - outlier log, two halves of 128 entries
+     - 
+     - ``half x 128 + entry``
+     - 256
+
+The three words of a search window are consecutive, so they always fall in three
+different previous banks. The previous-frame slot is ``R mod 4``, where ``R`` is the
+running block-row count: it counts the block rows of every frame since reset or abort,
+across frame boundaries, and both the writer and the scheduler keep it. A frame has 45
+block rows, which is not a multiple of 4, so a slot taken from the row number alone would
+let the next frame's first rows overwrite the rows that block row 44 still reads. Live
+block rows use the ring ``y mod 24``, which wraps cleanly since 360 = 15 x 24.
+
+Let ``D`` be the number of block rows that the scheduler has finished (running count).
+Block row ``k`` (running count) of the previous frame is read by the searches of block
+rows ``k-1``, ``k`` and ``k+1``, so its slot is free once block row ``k+1`` is finished.
+The writer may therefore write block row ``W`` of either stream only while ``W <= D+2``.
+The scheduler may start block row ``k`` when live block row ``k`` is complete and the
+previous block rows ``k`` and ``k+1`` are complete, or, for the last block row of a frame,
+when the previous frame is complete. With back-to-back frames, block rows 43 and 44 run
+while the next frame's block rows 0 and 1 are written into the slots of block rows 41
+and 42.
+
+The writer registers the bank that it will write one cycle ahead, and a write always
+takes its bank.
+
+Stream checks
+-------------
+
+The writer counts beats and rows of each stream. A beat with ``sof`` anywhere but the
+first beat of a frame, a missing or misplaced ``eol``, or a first beat of a frame without
+``sof`` is a stream error. The writer then sets the stream's bit in ``STREAM_STATUS``,
+aborts the frames in progress (interface, Frame pairing and aborts) and looks for the next
+start of frame on both streams.
+
+Block search
+------------
+
+Block ``(b, c)`` has its top-left pixel at column ``8c`` and row ``8b`` (``b`` = 0 to 44,
+``c`` = 0 to 79). Its candidates are the offsets ``dx`` = -16 to +15 and ``dy`` = -8 to +7,
+and the SAD of a candidate is
+
+``SAD(dx, dy) = sum over i, j = 0..7 of | live(8c+i, 8b+j) - prev(8c+dx+i, 8b+dy+j) |``
+
+which is at most 16,320 and is held in 14 bits. A candidate whose 8x8 window leaves the
+frame (``8c+dx < 0``, ``8c+dx+7 > 639``, ``8b+dy < 0`` or ``8b+dy+7 > 359``) is never a
+match: its SAD is forced to 16,383. The offset (0, 0) is always inside the frame, so every
+block has a valid match.
+
+The search runs two halves, ``dx0`` = -16 and then 0. In each half ``dy`` runs from -8 to
++7, and for each ``dy`` the eight template rows ``r`` = 0 to 7 are compared with previous
+rows ``8b+dy+r``, one row a cycle. The window fetch reads words ``c-2+h``, ``c-1+h`` and
+``c+h`` with ``h`` = 0 for the first half and 2 for the second, and lane ``k`` takes the
+eight pixels at offset ``k`` of that window, so it evaluates ``dx = dx0 + k``. Two halves of
+16 rows of 8 cycles give the 512 candidates in 256 cycles.
+
+Candidates are ordered by SAD, then by ``dx``, then by ``dy``. The best match is the first
+candidate in that order and the second-best match is the next one. A lane sees its
+candidates in increasing ``dx`` and then ``dy``, so it replaces its best only on a strictly
+smaller SAD, and the merge unit breaks a tie of SADs between lanes by the smaller ``dx``.
+The block result is the best SAD and offset and the second-best SAD.
+
+Pipeline and stall
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F0
+     - the scheduler picks the row, word base, half and offset, and reads the writer's
+       registered bank request for the next cycle
+   * - F1
+     - bank address and read enable registered at the banks, SRAM read
+   * - F2
+     - DOUT captured beside each bank
+   * - F3
+     - 8:1 multiplexer for each of the three word positions, 192-bit window register
+   * - F4
+     - window and template copies for each group of four lanes
+   * - L1 to L3
+     - absolute differences, adder tree, accumulation, best and second-best update at
+       the end of each 8-row pass
+
+When the writer's request for the next cycle hits one of the three banks being read,
+every register from F1 to L3 holds in that cycle (addresses, DOUT captures, window and
+template copies, lane pipeline and accumulators, template row select and pass counter),
+and no bank is read, so each macro keeps its last ``A_DOUT``. The hold comes from
+replicated stall registers beside each bank group and each lane group, decided a cycle
+ahead, which gives the enable tree across the block a whole cycle. Every candidate
+accumulates exactly eight rows, and an assertion in the RTL checks this.
+
+A block takes 256 search cycles plus its stall cycles and at most 8 cycles of hand-over.
+The previous stream needs 8 words a block on average (640 words a block row), and 3 of
+every 8 writes hit a bank being read, so a block stalls about 3 cycles on average. During
+a burst at the full video rate a word arrives every 6.3 core cycles, which stalls about
+16 cycles in 280, so a block takes at most 256 + 16 + 8 = 280 cycles. A block row of 80
+blocks then takes 22,400 cycles (190.6 us), 51.5% of the 370.4 us that a block row has at
+60 frames a second. The block time is counted from the cycle in which a block's first row
+is fetched to the cycle in which the next block's first row is fetched, and for the last
+block of a block row to its last fetch, stalls included. ``BLOCK_CYCLES`` holds the
+longest.
+
+Flow predictor
+--------------
+
+The predictor uses the pending vehicle sample that it latched when the frame's processing
+started, and the calibration sampled at that moment. All quantities are integers, ``/`` is
+division rounded toward zero of non-negative values and ``>>>`` is an arithmetic shift.
+For each frame it computes
+
+* ``dist = (speed x CAL_DT) >> 18``, the distance travelled in 2\ :sup:`-10` m,
+* ``fh = CAL_FOCAL x CAL_HEIGHT``,
+* ``ex_yaw = -((CAL_FOCAL x yaw x CAL_DT) >>> 28)``, the yaw flow in 1/16 pixel.
+
+For block ``(b, c)`` let ``yr = 8b + 4 - CAL_HORIZON`` and ``xr = 8c + 4 - CAL_CENTER``.
+A point above the horizon (``yr <= 0``) is taken as far away, so ``ey = 0`` and
+``ex = ex_yaw``. Below the horizon the point lies on a flat road, and with
+``den = fh + yr x dist``
+
+* ``ey = -((yr x yr x dist x 16) / den)``
+* ``ex = ex_yaw - sign(xr) x ((|xr| x yr x dist x 16) / den)``
+
+Both are then clamped to -2048 to +2047. The flow is the offset from a block's place in
+the live frame to its place in the previous frame, in 1/16 pixel. Forward motion brings
+the previous position nearer the horizon and nearer the optical axis, and a left turn
+moves it to the left.
+
+The sample is usable when a good sample has been received since reset and no more than
+``SAMPLE_STALE`` frame starts have passed without a new good one. The count of frame
+starts without a good sample is in ``SAMPLE_STATUS`` bits 27:24.
+
+Block classes
+-------------
+
+With the margin ``m = FLOW_MARGIN`` and the valid offset range of the block,
+``dx`` from ``max(-16, -8c)`` to ``min(15, 632-8c)`` and ``dy`` from ``max(-8, -8b)`` to
+``min(7, 352-8b)``, each block takes the first class whose rule holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Rule
+   * - untextured
+     - ``second SAD - best SAD < TEX_MIN``
+   * - frozen
+     - best offset (0, 0) and ``best SAD <= FROZEN_SAD``
+   * - unchecked
+     - the sample is not usable, or the box ``ex ± m``, ``ey ± m`` is not inside
+       16 times the valid offset range
+   * - consistent
+     - ``|16 x best dx - ex| <= m`` and ``|16 x best dy - ey| <= m``
+   * - outlier
+     - any other block
+
+Untextured and frozen come first, because neither needs the predicted flow: a flat block
+matches everywhere, and a frozen block matches at (0, 0) exactly. At highway speed most of
+the bottom block rows are unchecked, so a healthy camera does not show their blocks as
+outliers. A frozen block relies on sensor noise: a live camera never gives a SAD of 0,
+but a scene with no noise and no motion would.
+
+Regions and verdict
+-------------------
+
+Region ``r = (b / 15) x 4 + c / 20`` holds 20 by 15 blocks, with region 0 at the top
+left. For each region the voting unit counts the consistent, outlier, frozen and
+untextured blocks of the frame, and ``n``, their sum. Unchecked blocks are not counted.
+A region votes when ``n >= VOTE_MIN``, and its vote is the first of
+
+* frozen when ``16 x frozen >= share_frozen x n``,
+* untextured when ``16 x untextured >= share_untextured x n``,
+* misaligned when ``16 x outlier >= share_outlier x n``,
+* healthy otherwise.
+
+``flt_frozen`` is set when at least ``regions_frozen`` regions vote frozen, and likewise
+``flt_untextured`` and ``flt_misaligned``. The shares and region counts are the fields of
+``VOTE_THRESHOLDS``. The verdict outputs, the verdict registers and the log's readable half
+change within 6 core cycles of the merge unit's result of the frame's last block, and
+``sts_verdict_valid`` pulses in that cycle, because the safety manager samples the verdict
+at a fixed offset. A frame that is aborted gives no verdict.
+
+Outlier log
+-----------
+
+Every outlier block is written, in raster order, as one entry into the half of the log
+RAM that belongs to the frame being searched. Logging stops at 128 entries and the rest
+are counted. At the verdict the halves swap, the frame's number and counts move to
+``LOG_FRAME`` and ``LOG_COUNT``, and the new write half starts empty. The frame number
+counts, from 0, the frames whose start-of-frame pair was accepted since the core reset,
+aborted ones included. Unchecked blocks are never logged.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``clk_core``
+     - port ``clk_core``
+     - 8.5106 ns
+     - func
+   * - ``clk_axi``
+     - output of the AXI clock gate, which passes every second ``clk_core`` pulse
+     - 17.0212 ns
+     - func
+   * - ``clk_video``
+     - port ``clk_video``, asynchronous
+     - 13.468 ns
+     - func
+   * - ``clk_core``, ``clk_video``
+     - the same ports, driven by the tester
+     - 40.0 ns
+     - shift
+
+A ``clk_core`` toggle register enables the AXI clock gate (``sg13g2_slgcp_1``) every second
+cycle, so ``clk_axi`` rises on edges 1, 3, 5 and so on of ``clk_core`` and stays in phase
+with it. Paths between ``clk_core`` and ``clk_axi`` are synchronous. ``axi_phase`` is the
+toggle register itself. In scan mode the gate's test enable passes every ``clk_core``
+edge. Only the video FIFOs' Gray pointers, their reset requests and the reset pins cross
+between asynchronous clocks, each through a two-flop synchronizer.
+
+The modes are ``func`` and ``shift``, with ``scan_mode`` and ``scan_en`` held by case
+analysis in both. Eight scan chains are stitched by location after the first global
+placement: chains 0 to 6 hold the ``clk_core`` and ``clk_axi`` registers and chain 7 the
+``clk_video`` registers, so no chain crosses a clock, and no chain ends on a synchronizer's
+first stage. ``scan_out`` is gated by ``scan_mode``.
+
+Floorplan
+---------
+
+The 13 macros cover 12 x 784.48 x 191.34 + 784.48 x 118.78 = 1.894 mm\ :sup:`2`. The core
+is sized so that the synthesized standard cells (before scan replacement, without taps or
+fill) and the macros fill 52% of it, with an aspect ratio of 1.5. The plan's estimate of
+0.63 mm\ :sup:`2` of cells gives a core of about 2,700 by 1,800 um, and the flow computes
+the outline from the first synthesis. From south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - row S
+     - 191 um
+     - ``u_prev_bank[0..2]``, flipped so that their pins face north, pushed west, with a
+       southeast pocket of at least 200 um and a southwest pocket for the clock entry
+   * - lane band
+     - about 830 um
+     - ``u_prev_bank[3]`` upright at the west end, on a channel of at least 80 um above
+       row S, pins facing south; ``u_prev_bank[4]`` at the east end, on a channel of at
+       least 80 um below row B, pins facing north; lanes, window multiplexer, scheduler
+       and merge in the middle; previous-bank writer in the northwest; voting and
+       predictor in the east
+   * - row B
+     - 191 um
+     - ``u_prev_bank[5..7]``, pins facing south
+   * - row C
+     - 191 um
+     - ``u_live_bank[0..2]``, back to back with row B, pins facing north
+   * - upper band
+     - about 170 um
+     - live captures, template assembly, live writer, FIFOs at the west end
+   * - row D
+     - 191 um
+     - ``u_live_bank[3]`` and ``u_log_ram`` in the west part, pins facing south; the AXI
+       pins and logic to the east
+
+All eight previous banks face the lane band, so the 192-bit window never crosses a macro
+row. Only the template words, the previous-frame writes and the log entries cross rows B
+and C, through an 80 um channel at the west end and an 80 um gap between two of their
+macros. No macro is turned, so every bank's Metal4 supply pins run north to south under
+the Metal5 straps. The southeast pocket holds the vehicle-motion and fault registers,
+beside both the east pins of this revision and the south pins of the ECO revision, and the
+spare cells.
+
+Video pins are on the west edge, AXI pins on the north edge east of row D's macros, and
+the vehicle-motion and fault pins at the southern end of the east edge. Clock, reset and
+scan pins are at the southwest corner. Signals use Metal1 to Metal5. The grid uses Metal1
+rails and Metal5 and TopMetal1 straps, with Metal5 straps across every bank's Metal4
+supply pins, and its block pins are on TopMetal1. TopMetal2 belongs to the chip.
+
+Clock tree
+----------
+
+The farthest sinks (row D, the AXI logic and ``u_prev_bank[4]``) lie about 4.5 mm of wire
+from the clock corner. The tree builder alone would put over 20 buffers in series there,
+about 3.6 ns, which misses the 3.0 ns insertion limit. A placed trunk of strong buffers,
+about 600 um apart on Metal4 and Metal5 under a wide-spacing rule, therefore runs from the
+southwest corner to taps at the lane band's centre and ends and at the upper band's ends,
+and the tree builder works only below the taps. The AXI clock gate sits at the tap beside
+the AXI logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Slow-corner budget
+   * - trunk
+     - 1.8 ns
+   * - AXI clock gate
+     - 0.3 ns
+   * - leaf tree
+     - 0.8 ns
+   * - total, at most
+     - 3.0 ns, skew at most 0.6 ns
+
+The vehicle-motion ready register and the fault registers take an early leaf, so that the
+ECO revision's port budget of 55% (``vm_ready``) holds on the frozen tree: with an
+insertion delay of 2.5 ns, 8.511 - 4.681 - 0.255 - 2.5 = 1.07 ns remain for clock to
+output and the output wire.
+
+SRAM timing
+-----------
+
+The 512x64 macro's clock-to-DOUT is 6.4 ns at the slow corner (5.2 ns for the 256x64), so
+the DOUT register sits within about 50 um of the pins with no logic in between, which
+leaves about 1 ns of the 8.51 ns period after uncertainty, setup and derates. The
+macros' input hold at the slow corner is about 1.0 ns on ``A_DIN`` and 0.9 ns on
+``A_ADDR``. The macro clock pins are advanced against the registers that drive them,
+within the 0.6 ns skew limit, and hold-delay cells in the pin channels cover the rest.
+Hold is repaired at both the slow and the fast corner.
+
+Verification
+------------
+
+The top-level testbench checks the block against the reference model's results. Its
+runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - sustained workload
+     - both streams as fast as the block accepts them, longest block time against 280
+       cycles and against the time measured at the ports, activity for power
+   * - healthy scene at 100 km/h
+     - no fault, class counts of every region and the outlier log against the model
+   * - frozen, untextured and misaligned scenes
+     - the matching fault, region votes and tallies
+   * - back-to-back frames
+     - every block of block rows 43 and 44 and of the next frame's first rows
+   * - resets
+     - each reset alone in mid-traffic and both together, at the minimum length, from
+       a random start, in each cycle of a transfer between clocks, and an access in the
+       first cycle after each reset
+   * - write bursts
+     - full-rate previous-frame bursts during the search, and the RTL's accumulation
+       assertion
+   * - outlier log
+     - reads across a half swap, a full log with its overflow count, and a read in the
+       cycle of a log write
+   * - AXI and samples
+     - register access, response handshakes with ``rready`` and ``bready`` held high,
+       rejected and stale samples
