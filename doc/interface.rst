@@ -181,7 +181,8 @@ sample. A sample that is not good is dropped, counted in ``SAMPLE_STATUS`` and f
 Register map
 ------------
 
-Addresses are byte addresses, and bits 1:0 are ignored. Reserved bits read 0. A write
+Addresses are byte addresses, and bits 1:0 are ignored. Reserved bits read 0, and a write
+keeps only a field's own bits. Bit ``r`` of a region mask belongs to region ``r``. A write
 to a read-only register is ignored and answered OKAY. An address outside the map reads 0
 and is answered SLVERR, for reads and writes alike. ``axi_wstrb`` selects the bytes that a
 write changes. W1C bits are cleared by writing 1.
@@ -311,6 +312,11 @@ write changes. W1C bits are cleared by writing 1.
      - RO
      - 0
      - 7:0 entries in the readable half (0 to 128), 19:8 outliers of its frame
+   * - 0x058
+     - ``FLAT_SAD``
+     - RW
+     - 256
+     - 13:0 largest best SAD of an untextured block
    * - 0x060
      - ``REGION_VERDICT_A``
      - RO
@@ -344,8 +350,8 @@ write changes. W1C bits are cleared by writing 1.
 
 The verdict registers (``STATUS`` bits 2:0, ``FRAME_COUNT``, ``BLOCK_CYCLES`` bits 15:0,
 ``REGION_*``) and the readable log half change together, in the cycle of the verdict.
-Calibration, margin, texture, frozen and vote registers are sampled when a frame's
-processing starts, so a write during a frame takes effect with the next frame.
+Calibration, margin, texture, flat, frozen, vote and stale registers are sampled when a
+frame's processing starts, so a write during a frame takes effect with the next frame.
 
 Log entries
 -----------

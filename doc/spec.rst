@@ -8,7 +8,10 @@ frozen, misaligned or untextured video to the safety manager once a frame. It is
 IHP SG13G2 block, ``obelisk_ofm``, closed at 117.5 MHz at the slow corner (1.08 V,
 125 C), with about 32,000 cells and 13 SRAM macros. The ports, registers and reset rules
 are in the interface page (Obelisk-OFM interface). The Python reference model in
-``model/`` implements every rule of this page bit for bit.
+``model/`` implements the search, the prediction, the classes, the verdict and the log
+contents of this page bit for bit. It has no notion of time, so stalls, block times,
+aborts, frame pairing, the log halves and the AXI port are checked by the testbench
+against this page directly.
 
 Data flow
 ---------
@@ -239,9 +242,14 @@ the live frame to its place in the previous frame, in 1/16 pixel. Forward motion
 the previous position nearer the horizon and nearer the optical axis, and a left turn
 moves it to the left.
 
-The sample is usable when a good sample has been received since reset and no more than
-``SAMPLE_STALE`` frame starts have passed without a new good one. The count of frame
-starts without a good sample is in ``SAMPLE_STATUS`` bits 27:24.
+Both quotients are 0 when ``den`` is 0, which happens only with ``fh`` and ``dist`` both 0.
+
+The sample's age counts the frames whose processing started since the last good sample:
+a good sample clears it, and each start of a frame's processing adds one, saturating at
+15. The sample is usable for a frame when a good sample has been received since reset and
+the age, counted with that frame's start, is at most ``SAMPLE_STALE``. A sample therefore
+serves ``SAMPLE_STALE`` frames, and a ``SAMPLE_STALE`` of 0 makes every block unchecked.
+The age is in ``SAMPLE_STATUS`` bits 27:24.
 
 Block classes
 -------------
@@ -256,7 +264,7 @@ With the margin ``m = FLOW_MARGIN`` and the valid offset range of the block,
    * - Class
      - Rule
    * - untextured
-     - ``second SAD - best SAD < TEX_MIN``
+     - ``second SAD - best SAD < TEX_MIN`` and ``best SAD <= FLAT_SAD``
    * - frozen
      - best offset (0, 0) and ``best SAD <= FROZEN_SAD``
    * - unchecked
@@ -268,10 +276,20 @@ With the margin ``m = FLOW_MARGIN`` and the valid offset range of the block,
      - any other block
 
 Untextured and frozen come first, because neither needs the predicted flow: a flat block
-matches everywhere, and a frozen block matches at (0, 0) exactly. At highway speed most of
-the bottom block rows are unchecked, so a healthy camera does not show their blocks as
-outliers. A frozen block relies on sensor noise: a live camera never gives a SAD of 0,
-but a scene with no noise and no motion would.
+matches many offsets equally well, and a frozen block matches at (0, 0) exactly. The SAD
+bound of the untextured rule matters at highway speed. A textured block whose true match
+lies outside the search range matches nowhere well, and the gap between its two best
+random matches is often below ``TEX_MIN``, so without the bound a healthy camera reports
+untextured video at highway speed. Such a block has a best SAD in the thousands and is
+then unchecked, as it should be. At
+highway speed most of the bottom block rows are unchecked, so a healthy camera does not
+show their blocks as outliers. A frozen block relies on sensor noise: a live camera never
+gives a SAD of 0, but a scene with no noise and no motion would.
+
+The box test includes its edges, so a box edge exactly on 16 times a range limit is
+inside. With the default margin of 2 pixels, the blocks of block row 0 and of the edge
+columns above the horizon can never be consistent or outliers, and only the frozen and
+untextured rules count them.
 
 Regions and verdict
 -------------------
@@ -287,7 +305,9 @@ A region votes when ``n >= VOTE_MIN``, and its vote is the first of
 * healthy otherwise.
 
 ``flt_frozen`` is set when at least ``regions_frozen`` regions vote frozen, and likewise
-``flt_untextured`` and ``flt_misaligned``. The shares and region counts are the fields of
+``flt_untextured`` and ``flt_misaligned``. The rules apply literally to zero settings: a
+share of 0 makes every voting region vote that way, and a region count of 0 sets its flag
+in every verdict. The shares and region counts are the fields of
 ``VOTE_THRESHOLDS``. The verdict outputs, the verdict registers and the log's readable half
 change within 6 core cycles of the merge unit's result of the frame's last block, and
 ``sts_verdict_valid`` pulses in that cycle, because the safety manager samples the verdict

@@ -1,0 +1,145 @@
+Obelisk-OFM design review
+=========================
+
+The plan was reviewed against the requirements alone, by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each finding below came
+with its failing case, and the plan was fixed before the RTL was written. The last column
+names the bench run (``+test=NAME``), assertion or layout run that shows the fix, and says
+so where that run does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With the previous-frame slot taken from ``row mod 32``, the next frame's rows 0 to 7
+       land in the slot that block row 44 still reads, since 360 rows are 11 x 32 + 8.
+     - high
+     - The slot comes from a block-row count that runs across frames (mod 4), shared by
+       writer and scheduler. A slot is written only after the scheduler releases it.
+     - ``+test=back_to_back``, two frames with no gap, both verdicts against the model.
+   * - Each FIFO pointer reset by only one reset pin leaves stale or impossible fill
+       levels after a reset of one domain, and ready stays high into a core reset.
+     - high
+     - Each FIFO is reset as one unit by either pin, through a synchronizer in each
+       domain. Ready rises only after the core side is out of reset. The writer waits for
+       a new start of frame on both streams.
+     - ``+test=reset_core``, ``+test=reset_video``, ``+test=reset_both`` and the bench's
+       assertion that no beat is accepted in reset.
+   * - About 4,500 um of clock wire from the southwest corner to row D needs over 20
+       tree buffers, about 3.6 ns, over the 3.0 ns insertion limit.
+     - high
+     - A placed trunk of strong buffers with taps in each band, the tree builder below
+       the taps, and the AXI clock gate at its tap.
+     - First clock tree and the project's insertion and skew script (not built yet).
+   * - Turned end banks leave 22.8 um gaps, close the west channel and split their Metal4
+       supply pins along the grid.
+     - medium
+     - No turned macro. The end banks stand upright at the lane band's ends, pins facing
+       rows S and B across 80 um channels.
+     - The floorplan check in CI and the first global route.
+   * - At 100 km/h the expected flow below about row 292 exceeds the 8-pixel downward
+       search, so a healthy camera shows about half outliers in the bottom regions.
+     - medium
+     - An unchecked class for blocks whose expected flow, widened by the margin, leaves
+       the valid search range. Such blocks enter no tally and no log entry, and a region
+       votes only with enough counted blocks.
+     - ``+test=healthy``, the 100 km/h scene, no fault and every tally against the model.
+   * - If only the fetch and the accumulators hold in a stall, one row is lost and
+       another counted twice in every lane.
+     - medium
+     - Every register from F1 to L3 holds in the stall cycle, from replicated stall
+       registers decided a cycle ahead.
+     - The RTL's assertion that every candidate accumulates eight rows, in every run, and
+       ``+test=workload`` with full-rate write bursts.
+   * - A half swap between the two reads of a 64-bit entry, a walk across a swap, a log
+       write meeting an AXI read, and a log overflow have no defined outcome.
+     - medium
+     - A low-word read captures the entry, each half records its frame and counts,
+       logging stops at 128, and the write takes the port while the read waits.
+     - ``+test=misaligned`` (overflow, reads across the swap and during log writes).
+   * - The 512x64 macro's input hold of about 1.0 ns at the slow corner leaves about
+       -0.75 ns of hold slack behind a local register, more than the skew limit can
+       cover by clock offset.
+     - medium
+     - Macro clocks advanced within the skew limit, about 1,000 hold cells budgeted in the
+       pin channels, hold repaired at both corners.
+     - Sign-off hold at both corners on the first routed layout (not built yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With ``axi_rready`` and ``axi_bready`` registered, a master that holds ready high
+       receives every response twice.
+     - high
+     - Both feed the next state of their valid register directly, within the 45% input
+       budget.
+     - ``+test=axi`` with ready held high and a check that each request gets exactly one
+       response.
+   * - An asynchronous reset assertion clears FIFO pointers and ready while the other
+       domain keeps sampling them.
+     - high
+     - Every reset pin is synchronized into each domain that it affects, so each domain
+       enters and leaves reset on its own clock edge. The minimum reset length covers
+       both domains.
+     - ``+test=reset_core`` and ``+test=reset_video``, each asserted in every cycle of a
+       beat's crossing.
+   * - A reset between the two start-of-frame beats pairs live frame N+2 with previous
+       frame N from then on.
+     - medium
+     - A stream that holds its start of frame while the other delivers more than a row
+       drops the held frame, and the search for a start of frame begins again.
+     - ``+test=reset_both``.
+   * - At highway speed the unchecked class hides frozen or untextured video in the lower
+       regions.
+     - medium
+     - Untextured and frozen are decided first, whatever the expected flow. Unchecked
+       applies only to the choice between consistent and outlier.
+     - ``+test=frozen`` and ``+test=untextured`` (whole frame, bottom rows included).
+   * - After an aborted frame the writer and the scheduler have no common block-row count,
+       and slots of block rows that never run are never released.
+     - medium
+     - An abort ends every frame without a verdict, flushes the search, empties the line
+       buffers and restarts both units at block row 0 before the next start of frame.
+     - ``+test=reset_video`` (abort in mid-frame and a full frame after it).
+   * - The ECO's 55% budget on ``vm_ready`` leaves about 0.5 ns after a late clock leaf,
+       and the frozen clock tree cannot be changed afterwards.
+     - medium
+     - The vehicle-motion and fault registers get an early leaf, and the 55% budget is
+       checked on the routed base before the clock is frozen.
+     - Routed base timing at 55% (not built yet).
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With untextured decided by the SAD gap alone, a textured block whose true match
+       lies outside the search range often shows a gap below ``TEX_MIN``. In the
+       reference model, a healthy scene at 110, 120 and 130 km/h raised ``flt_untextured``
+       in every frame tried, with 30% to 76% untextured blocks in the bottom regions.
+     - high
+     - A block is untextured only if its best SAD is also at most ``FLAT_SAD`` (256 by
+       default), so a block with no good match anywhere falls through to unchecked.
+     - ``+test=healthy`` (100 km/h) and the ``untextured`` case, both against the model.
