@@ -1,0 +1,113 @@
+# Tools and flow rules, included by the top Makefile
+
+# Tools
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+EQUIV_EXE := eqcheck
+
+# Threads of the flow and the proof; synthesis pins its own
+FLOW_CORES ?= 8
+EQUIV_THREADS ?= 8
+
+# Design
+BUILD ?= build
+DESIGN := obelisk_ofm
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# RTL lint
+# The RTL is read against port-only copies of the kit's cell and macro models, whose behaviour the reader can't build.
+LINT_DIR := $(BUILD)/lint
+LINT_CELLS := $(LINT_DIR)/cells.v
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+RTL_LINT = $(SYNTH_EXE) lint --top $(DESIGN) --rules chip --empty-blackboxes --ours $(LINT_CELLS) $(RTL_FILES)
+
+$(LINT_CELLS): tools/cell_ports.py
+	mkdir -p $(@D)
+	python3 tools/cell_ports.py $@ $(CELL_MODELS)
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@$(call content_stamp,sha256sum $(SYNTH_INPUTS) && $(SYNTH_EXE) --version)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(SYNTH_DIR)/stages
+	$(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	test -s $@
+	! grep '\[SDC-002\]' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Flow from the synthesized netlist
+# The flow's own synthesis step only copies SYNTH_NETLIST_FILES. The copies are put in place here, and -o keeps
+# make from running that step again on every call. A change of content in any input starts the flow afresh.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_WORK := $(abspath $(BUILD))/orfs
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+FLOW_INPUTS = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(wildcard flow/*.tcl) constraints/func.sdc constraints/shift.sdc
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+  WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v \
+  -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_WORK)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	@$(call content_stamp,sha256sum $(FLOW_INPUTS) && $(PNR_EXE) --version)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/inputs.sha256
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_MAKE) $@
+
+.PHONY: floorplan place cts route final
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+cts route final: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) $(subst final,finish,$@)
+
+# Placed views
+# The database format is the router's own, so the placed design leaves it as DEF and Verilog.
+PLACED_DIR := $(BUILD)/orfs/placed
+PLACED_DEF := $(PLACED_DIR)/$(DESIGN).def
+PLACED_NETLIST := $(PLACED_DIR)/$(DESIGN).v
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_RESULTS)/3_3_place_gp.odb tools/write_views.tcl
+	mkdir -p $(PLACED_DIR)
+	rm -f $(PLACED_DEF) $(PLACED_NETLIST)
+	VIEWS_ODB=$< VIEWS_DEF=$(PLACED_DEF) VIEWS_NETLIST=$(PLACED_NETLIST) \
+	  $(PNR_EXE) -exit -no_init -no_splash tools/write_views.tcl 2>&1 | tee $(PLACED_DIR)/write_views.log
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_DIR)/inputs.sha256 tools/eqcheck.sh
+
+$(EQUIV_DIR)/inputs.sha256: $(PLACED_NETLIST) FORCE
+	@$(call content_stamp,sha256sum $(EQUIV_INPUTS) && $(EQUIV_EXE) --version)
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(EQUIV_DIR) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+	touch $@
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_DIR)/passed

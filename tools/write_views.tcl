@@ -1,0 +1,4 @@
+# Placed views
+read_db $::env(VIEWS_ODB)
+write_def $::env(VIEWS_DEF)
+write_verilog $::env(VIEWS_NETLIST)
