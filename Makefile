@@ -1,0 +1,61 @@
+# Obelisk-OFM
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Content stamps
+# A stage depends on a stamp that holds the SHA-256 of its inputs. The stamp is rewritten only when that
+# content changes, so a new checkout or a touched file redoes nothing.
+content_stamp = mkdir -p $(@D) && { $(1); } > $@.new && if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+include tools/flow.mk
+
+SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+
+.PHONY: all signoff ci rtl-lint bench early check-floorplan clean FORCE
+
+all: signoff
+
+# RTL lint
+rtl-lint: $(LINT_CELLS)
+	$(RTL_LINT)
+
+# Testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF) $(FLOORPLAN_CHECK)
+	PLACED_DEF=$(abspath $(PLACED_DEF)) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) \
+	  openroad -exit -no_init -no_splash $(FLOORPLAN_CHECK)
+
+# Continuous integration, in order
+ci:
+	$(MAKE) rtl-lint
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) eqcheck
+
+# Every result from the committed files
+signoff:
+	$(MAKE) rtl-lint
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) eqcheck
+	$(MAKE) final
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(LINT_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(BUILD)/signoff

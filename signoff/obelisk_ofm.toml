@@ -1,0 +1,54 @@
+# Obelisk-OFM sign-off
+include = "signoff/obelisk_ofm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/obelisk_ofm.v"
+def = "build/orfs/results/ihp-sg13g2/obelisk_ofm/base/6_final.def"
+gds = "build/orfs/results/ihp-sg13g2/obelisk_ofm/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_video_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers and the tester holds both resets released during the shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_video_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each domain that they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_live_fifo.write_gray", "u_prev_fifo.write_gray", "u_live_fifo.read_gray", "u_prev_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_live_fifo.storage", "u_prev_fifo.storage"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan, and the scan outputs are gated by scan_mode"
