@@ -143,3 +143,12 @@ Found during implementation
      - A block is untextured only if its best SAD is also at most ``FLAT_SAD`` (256 by
        default), so a block with no good match anywhere falls through to unchecked.
      - ``+test=healthy`` (100 km/h) and the ``untextured`` case, both against the model.
+   * - With an upper band of about 170 um, the 64 template bits, each gathered from 16
+       live-row registers into one multiplexer, overflowed global routing in that band
+       (about 11,800 tracks over 3,763 cells, before the clock tree, on a trial synthesis
+       of the RTL).
+     - medium
+     - The upper band takes a quarter of the free height, about 255 um, and the lane band
+       shrinks to about 770 um. At 255 um the same trial overflowed about 1,100 tracks over
+       573 cells, mostly in the 4.8 um gaps between neighbouring banks.
+     - Global route of the first full pass (not built yet) and the floorplan check in CI.

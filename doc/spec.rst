@@ -383,7 +383,7 @@ the outline from the first synthesis. From south to north:
      - ``u_prev_bank[0..2]``, flipped so that their pins face north, pushed west, with a
        southeast pocket of at least 200 um and a southwest pocket for the clock entry
    * - lane band
-     - about 830 um
+     - about 770 um
      - ``u_prev_bank[3]`` upright at the west end, on a channel of at least 80 um above
        row S, pins facing south; ``u_prev_bank[4]`` at the east end, on a channel of at
        least 80 um below row B, pins facing north; lanes, window multiplexer, scheduler
@@ -396,7 +396,7 @@ the outline from the first synthesis. From south to north:
      - 191 um
      - ``u_live_bank[0..2]``, back to back with row B, pins facing north
    * - upper band
-     - about 170 um
+     - about 255 um
      - live captures, template assembly, live writer, FIFOs at the west end
    * - row D
      - 191 um
