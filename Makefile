@@ -32,9 +32,8 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(PLACED_DEF) $(FLOORPLAN_CHECK)
-	PLACED_DEF=$(abspath $(PLACED_DEF)) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) \
-	  openroad -exit -no_init -no_splash $(FLOORPLAN_CHECK)
+check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
+	$(FLOORPLAN_CHECK_RUN)
 
 # Continuous integration, in order
 ci:

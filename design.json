@@ -21,26 +21,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.5106, "target_ns": 8.5106},
-    {"port": "clk_video", "period_ns": 13.468, "target_ns": 13.468}
+    {
+      "port": "clk_core",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "clk_video",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_video_n", "active": "low", "sync": false}
+    {
+      "port": "rst_video_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ofm_tb",
-    "files": ["tb/ofm_tb_pkg.sv", "tb/ofm_tb_stream.sv", "tb/ofm_tb_axi.sv", "tb/ofm_tb.sv"],
+    "files": [
+      "tb/ofm_tb_pkg.sv",
+      "tb/ofm_tb_stream.sv",
+      "tb/ofm_tb_axi.sv",
+      "tb/ofm_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=misaligned",
+      "+test=reset_core",
+      "+test=reset_video",
+      "+test=reset_both",
+      "+test=streams",
+      "+test=axi",
+      "+test=samples"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ofm_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

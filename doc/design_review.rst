@@ -51,7 +51,8 @@ First review
      - An unchecked class for blocks whose expected flow, widened by the margin, leaves
        the valid search range. Such blocks enter no tally and no log entry, and a region
        votes only with enough counted blocks.
-     - ``+test=healthy``, the 100 km/h scene, no fault and every tally against the model.
+     - ``+test=streams``, whose frame after the stream errors is the 100 km/h scene: no fault
+       and every tally against the model.
    * - If only the fetch and the accumulators hold in a stall, one row is lost and
        another counted twice in every lane.
      - medium
@@ -64,7 +65,8 @@ First review
      - medium
      - A low-word read captures the entry, each half records its frame and counts,
        logging stops at 128, and the write takes the port while the read waits.
-     - ``+test=misaligned`` (overflow, reads across the swap and during log writes).
+     - ``+test=misaligned`` (overflow, reads across the swap, and reads during the log writes
+       of the mixed frame that follows).
    * - The 512x64 macro's input hold of about 1.0 ns at the slow corner leaves about
        -0.75 ns of hold slack behind a local register, more than the skew limit can
        cover by clock offset.
@@ -110,7 +112,8 @@ Second review
      - medium
      - Untextured and frozen are decided first, whatever the expected flow. Unchecked
        applies only to the choice between consistent and outlier.
-     - ``+test=frozen`` and ``+test=untextured`` (whole frame, bottom rows included).
+     - ``+test=reset_core`` and ``+test=reset_video``, whose recovery frames are the frozen
+       and untextured scenes (whole frames, bottom rows included).
    * - After an aborted frame the writer and the scheduler have no common block-row count,
        and slots of block rows that never run are never released.
      - medium
@@ -142,7 +145,8 @@ Found during implementation
      - high
      - A block is untextured only if its best SAD is also at most ``FLAT_SAD`` (256 by
        default), so a block with no good match anywhere falls through to unchecked.
-     - ``+test=healthy`` (100 km/h) and the ``untextured`` case, both against the model.
+     - ``+test=streams`` (100 km/h) and ``+test=reset_video`` (untextured scene), both against
+       the model.
    * - With an upper band of about 170 um, the 64 template bits, each gathered from 16
        live-row registers into one multiplexer, overflowed global routing in that band
        (about 11,800 tracks over 3,763 cells, before the clock tree, on a trial synthesis
