@@ -97,3 +97,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "finish: $released capture registers freed for legalization"
+
+# Connect the supplies of the spare cells
+global_connect

@@ -264,3 +264,6 @@ foreach iterm $level {
   $iterm connect $scan_enable
 }
 puts "scan_stitch: scan_en drives [llength $scan_flops] flops through $buffers buffers in $depth levels"
+
+# Connect the supplies of the new gates and buffers
+global_connect

@@ -562,6 +562,24 @@ foreach inst [$block getInsts] {
 }
 verdict scan_coverage $faults "[dict size $on_chain] flops, each on one chain and on the scan_en tree"
 
+# Supplies
+set faults {}
+foreach supply {VDD VSS} {
+  if {[$block findNet $supply] eq "NULL"} {
+    lappend faults "no net $supply"
+  } elseif {[catch {check_power_grid -floorplanning -net $supply} message]} {
+    lappend faults "$supply: $message"
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] unconnected"
+    }
+  }
+}
+verdict supplies $faults "VDD and VSS in one piece, every supply pin connected"
+
 puts "check_floorplan: $checks checks, $failures failed"
 if {$failures > 0} {
   exit 1
