@@ -1,0 +1,263 @@
+// Line writer
+module ofm_line_writer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        video_up,
+
+  // FIFO heads, live stream at index 0 and previous stream at index 1
+  input  logic [1:0]  head_valid,
+  input  logic [35:0] head_data,
+  output logic [1:0]  head_pop,
+
+  // Scheduler
+  input  logic [3:0]  finished_rows,
+  input  logic        flush,
+  input  logic        search_ready,
+  output logic [3:0]  live_rows,
+  output logic [3:0]  prev_rows,
+  output logic        frame_paired,
+  output logic        abort_request,
+  output logic        abort_in_frame,
+
+  // Stream status
+  input  logic [1:0]  status_clear,
+  output logic [1:0]  stream_status,
+  output logic        stream_error,
+
+  // Live bank write, one cycle ahead of the bank registers
+  output logic        live_write_valid,
+  output logic [1:0]  live_write_bank,
+  output logic [8:0]  live_write_addr,
+  output logic [63:0] live_write_data,
+
+  // Previous bank write, one cycle ahead of the bank registers
+  output logic        prev_write_valid,
+  output logic [2:0]  prev_write_bank,
+  output logic [8:0]  prev_write_addr,
+  output logic [63:0] prev_write_data
+);
+
+  typedef enum logic [1:0] {
+    HUNT  = 2'd0,
+    HOLD  = 2'd1,
+    FRAME = 2'd2,
+    GAP   = 2'd3
+  } mode_t;
+
+  localparam logic [8:0] LAST_BEAT = 9'd319;
+  localparam logic [8:0] LAST_LINE = 9'd359;
+  localparam logic [8:0] HOLD_LIMIT = 9'd320;
+
+  mode_t       mode_q [2];
+  logic [8:0]  beat_q [2];
+  logic [8:0]  line_q [2];
+  logic [2:0]  quad_q [2];
+  logic [3:0]  band_q [2];
+  logic [47:0] pack_q [2];
+  logic [8:0]  held_q [2];
+  logic [1:0]  sof_taken_q;
+  logic [3:0]  rows_q [2];
+  logic [1:0]  done1_q;
+  logic [1:0]  done2_q;
+  logic        video_was_up_q;
+  logic        abort_q;
+  logic        abort_in_frame_q;
+  logic        paired_q;
+  logic [1:0]  status_q;
+  logic        error_q;
+
+  logic [15:0] data [2];
+  logic [1:0]  sof;
+  logic [1:0]  eol;
+  logic [1:0]  room;
+  logic [1:0]  bad;
+  logic [1:0]  error;
+  logic [1:0]  take;
+  logic [1:0]  drop;
+  logic [1:0]  release_held;
+  logic [1:0]  sof_now;
+  logic        pair_now;
+  logic        abort_now;
+  logic        both_started;
+  logic [1:0]  row_end;
+  logic [1:0]  frame_end;
+  logic [1:0]  word_end;
+  logic [1:0]  band_end;
+  logic [6:0]  word [2];
+  logic [3:0]  band_ahead [2];
+
+  // Beat fields and checks
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      data[s] = head_data[18*s +: 16];
+      sof[s] = head_data[18*s + 16];
+      eol[s] = head_data[18*s + 17];
+      word[s] = beat_q[s][8:2];
+      band_ahead[s] = band_q[s] - finished_rows;
+      room[s] = band_ahead[s][3] || band_ahead[s] <= 4'd2;
+      bad[s] = mode_q[s] == FRAME ? (sof[s] || eol[s] != (beat_q[s] == LAST_BEAT)) : !sof[s];
+      error[s] = video_up && head_valid[s] && (mode_q[s] == FRAME || mode_q[s] == GAP) && bad[s];
+    end
+  end
+
+  assign abort_now = |error || !video_up;
+  assign pair_now = mode_q[0] == HOLD && mode_q[1] == HOLD && search_ready && &room;
+
+  // Beats taken, dropped while hunting, dropped with a held start of frame, or dropped as a stream error
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      drop[s] = !abort_now && head_valid[s] && mode_q[s] == HUNT && !sof[s];
+    for (int s = 0; s < 2; s++) begin
+      take[s] = !abort_now && head_valid[s] && room[s]
+                && (((mode_q[s] == FRAME || mode_q[s] == GAP) && !bad[s]) || pair_now);
+      release_held[s] = !abort_now && mode_q[s] == HOLD && drop[1-s] && held_q[s] == HOLD_LIMIT;
+      sof_now[s] = take[s] && sof[s];
+      word_end[s] = beat_q[s][1:0] == 2'd3;
+      row_end[s] = beat_q[s] == LAST_BEAT;
+      band_end[s] = row_end[s] && line_q[s][2:0] == 3'd7;
+      frame_end[s] = row_end[s] && line_q[s] == LAST_LINE;
+    end
+  end
+
+  assign head_pop = take | drop | release_held | error;
+
+  // Stream modes and counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        mode_q[s] <= HUNT;
+        beat_q[s] <= 9'd0;
+        line_q[s] <= 9'd0;
+        quad_q[s] <= 3'd0;
+        band_q[s] <= 4'd0;
+        held_q[s] <= 9'd0;
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (abort_now) begin
+          mode_q[s] <= HUNT;
+        end else if (mode_q[s] == HUNT && head_valid[s] && sof[s]) begin
+          mode_q[s] <= HOLD;
+          held_q[s] <= 9'd0;
+        end else if (release_held[s]) begin
+          mode_q[s] <= HUNT;
+        end else if (mode_q[s] == HOLD && drop[1-s]) begin
+          held_q[s] <= held_q[s] + 9'd1;
+        end else if (take[s]) begin
+          mode_q[s] <= frame_end[s] ? GAP : FRAME;
+        end
+        if (flush) begin
+          beat_q[s] <= 9'd0;
+          line_q[s] <= 9'd0;
+          quad_q[s] <= 3'd0;
+          band_q[s] <= 4'd0;
+        end else if (take[s]) begin
+          beat_q[s] <= row_end[s] ? 9'd0 : beat_q[s] + 9'd1;
+          if (row_end[s]) begin
+            line_q[s] <= frame_end[s] ? 9'd0 : line_q[s] + 9'd1;
+            if (line_q[s][1:0] == 2'd3)
+              quad_q[s] <= quad_q[s] == 3'd5 ? 3'd0 : quad_q[s] + 3'd1;
+          end
+          if (band_end[s])
+            band_q[s] <= band_q[s] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Pack four beats into a word
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (take[s] && !word_end[s])
+        pack_q[s][16*beat_q[s][1:0] +: 16] <= data[s];
+    end
+  end
+
+  // Bank write requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_write_valid <= 1'b0;
+      prev_write_valid <= 1'b0;
+    end else begin
+      live_write_valid <= take[0] && word_end[0];
+      prev_write_valid <= take[1] && word_end[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take[0] && word_end[0]) begin
+      live_write_bank <= line_q[0][1:0];
+      live_write_addr <= {quad_q[0], 6'd0} + {2'd0, quad_q[0], 4'd0} + {2'd0, word[0]};
+      live_write_data <= {data[0], pack_q[0]};
+    end
+    if (take[1] && word_end[1]) begin
+      prev_write_bank <= word[1][2:0];
+      prev_write_addr <= {band_q[1][1:0], line_q[1][2:0], 3'd0} + {2'd0, band_q[1][1:0], line_q[1][2:0], 1'b0}
+                         + {5'd0, word[1][6:3]};
+      prev_write_data <= {data[1], pack_q[1]};
+    end
+  end
+
+  // Complete block rows, counted once their last word is in the bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done1_q <= 2'b00;
+      done2_q <= 2'b00;
+      rows_q[0] <= 4'd0;
+      rows_q[1] <= 4'd0;
+    end else begin
+      done1_q <= take & band_end;
+      done2_q <= done1_q;
+      for (int s = 0; s < 2; s++) begin
+        if (flush)
+          rows_q[s] <= 4'd0;
+        else if (done2_q[s])
+          rows_q[s] <= rows_q[s] + 4'd1;
+      end
+    end
+  end
+
+  assign live_rows = rows_q[0];
+  assign prev_rows = rows_q[1];
+
+  // Frame pairs
+  assign both_started = (sof_taken_q[0] || sof_now[0]) && (sof_taken_q[1] || sof_now[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sof_taken_q <= 2'b00;
+      paired_q <= 1'b0;
+    end else begin
+      paired_q <= both_started && !abort_now;
+      if (abort_now || both_started)
+        sof_taken_q <= 2'b00;
+      else
+        sof_taken_q <= sof_taken_q | sof_now;
+    end
+  end
+
+  assign frame_paired = paired_q;
+
+  // Aborts and stream status
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      video_was_up_q <= 1'b0;
+      abort_q <= 1'b0;
+      abort_in_frame_q <= 1'b0;
+      status_q <= 2'b00;
+      error_q <= 1'b0;
+    end else begin
+      video_was_up_q <= video_up;
+      abort_q <= |error || (video_was_up_q && !video_up);
+      abort_in_frame_q <= mode_q[0] == FRAME || mode_q[1] == FRAME;
+      status_q <= (status_q & ~status_clear) | error;
+      error_q <= |error;
+    end
+  end
+
+  assign abort_request = abort_q;
+  assign abort_in_frame = abort_in_frame_q;
+  assign stream_status = status_q;
+  assign stream_error = error_q;
+
+endmodule
