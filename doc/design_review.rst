@@ -56,8 +56,9 @@ First review
    * - If only the fetch and the accumulators hold in a stall, one row is lost and
        another counted twice in every lane.
      - medium
-     - Every register from F1 to L3 holds in the stall cycle, from replicated stall
-       registers decided a cycle ahead.
+     - The conflicting fetch cycle becomes an empty slot whose valid bit travels down the
+       pipeline, so no lane accumulates it (this replaced the plan's hold of every
+       register from F1 to L3; see the last table).
      - The RTL's assertion that every candidate accumulates eight rows, in every run, and
        ``+test=workload`` with full-rate write bursts.
    * - A half swap between the two reads of a 64-bit entry, a walk across a swap, a log
@@ -156,3 +157,14 @@ Found during implementation
        shrinks to about 770 um. At 255 um the same trial overflowed about 1,100 tracks over
        573 cells, mostly in the 4.8 um gaps between neighbouring banks.
      - Global route of the first full pass (not built yet) and the floorplan check in CI.
+   * - The plan's stall holds every register from F1 to L3 from replicated stall registers.
+       A DOUT register that takes its macro's output directly cannot hold, so a literal
+       hold loses the word read just before the stall, and the hold costs about 6,000
+       multiplexer cells and an enable tree across the block.
+     - medium
+     - The fetch turns the conflicting cycle into an empty slot. Each slot carries a valid
+       bit with its row and pass tags, and the lanes skip an empty slot, so every row is
+       accumulated exactly once. The block time grows by one cycle per conflict, as
+       before.
+     - The RTL's assertion that every candidate accumulates eight rows, in every run, and
+       ``+test=workload`` (longest block 274 cycles).

@@ -173,8 +173,8 @@ back to back.
      - exclusive OR of bytes 0 to 6
 
 A sample is good when its check byte matches, bits 48 and 49 are set, bits 55:50 are clear,
-and its sequence differs from that of the last good sample (the first sample after a core
-reset passes this last test whatever its sequence). A good sample replaces the pending
+and its sequence differs from that of the last good sample (until the first good sample
+after a core reset, any sequence passes this last test). A good sample replaces the pending
 sample. A sample that is not good is dropped, counted in ``SAMPLE_STATUS`` and flagged in
 ``IRQ_STATUS``.
 
@@ -227,13 +227,14 @@ write changes. W1C bits are cleared by writing 1.
      - RO
      - 0
      - 15:0 longest block time of the last frame with a verdict, 31:16 longest block
-       time so far in the frame being processed (core cycles, saturating)
+       time so far in the frame being processed (core cycles, saturating; cleared at
+       each verdict and abort)
    * - 0x018
      - ``PROGRESS``
      - RO
      - 0
      - 6:0 block column being searched, 12:7 block row, 13 a frame is being processed,
-       31:16 its frame number
+       31:16 its frame number; bits 12:0 keep the last block searched while bit 13 is low
    * - 0x01C
      - ``STREAM_STATUS``
      - W1C
@@ -346,7 +347,8 @@ write changes. W1C bits are cleared by writing 1.
      - ``LOG_ENTRY_HI[i]``
      - RO
      - 0
-     - bits 63:32 of the entry captured by the last ``LOG_ENTRY_LO`` read
+     - bits 63:32 of the entry captured by the last ``LOG_ENTRY_LO`` read (0 before the
+       first)
 
 The verdict registers (``STATUS`` bits 2:0, ``FRAME_COUNT``, ``BLOCK_CYCLES`` bits 15:0,
 ``REGION_*``) and the readable log half change together, in the cycle of the verdict.
@@ -425,7 +427,9 @@ After a reset, a stream error or a video reset the block drops beats on each str
 that stream offers a start of frame, and holds that beat without accepting it until the
 other stream offers its start of frame too. Both frames then start together. If one stream
 holds its start of frame while the other accepts more than 320 beats without a start of
-frame, the held frame is dropped as well and the search starts again on both streams. This
+frame, the held frame is dropped as well and the search starts again on both streams. The
+held start of frame is dropped as the other stream's 321st beat is accepted. A beat that
+breaks the stream rules is itself dropped, so an erroneous ``sof`` never starts a frame. This
 keeps a reset between the two start-of-frame beats from pairing live frame ``N+2`` with
 previous frame ``N``.
 

@@ -195,16 +195,25 @@ Pipeline and stall
    * - F4
      - window and template copies for each group of four lanes
    * - L1 to L3
-     - absolute differences, adder tree, accumulation, best and second-best update at
-       the end of each 8-row pass
+     - absolute differences summed in pairs, row sum into the accumulator, best and
+       second-best update at the end of each 8-row pass
 
-When the writer's request for the next cycle hits one of the three banks being read,
-every register from F1 to L3 holds in that cycle (addresses, DOUT captures, window and
-template copies, lane pipeline and accumulators, template row select and pass counter),
-and no bank is read, so each macro keeps its last ``A_DOUT``. The hold comes from
-replicated stall registers beside each bank group and each lane group, decided a cycle
-ahead, which gives the enable tree across the block a whole cycle. Every candidate
-accumulates exactly eight rows, and an assertion in the RTL checks this.
+Every slot of the pipeline carries a valid bit with its row, pass and block tags. When
+the writer's request for the next cycle hits one of the three banks being read, the
+fetch reads no bank in that cycle and the scheduler holds, so the cycle becomes an empty
+slot. The slot travels down the pipeline with its valid bit clear, and no lane
+accumulates it. Every fetched row therefore reaches each lane exactly once, and an
+assertion in the RTL checks that every candidate accumulates exactly eight rows. This
+replaces a hold of every register from F1 to L3: a DOUT register that takes its macro's
+output directly cannot hold, and the hold would have cost about 6,000 multiplexer cells
+and an enable tree across the block, while the empty slot needs only the valid bit that
+idle cycles need anyway.
+
+The merge unit reads the results of two lanes a cycle, over eight cycles, and each lane
+keeps its result for those eight cycles. The frame verdict follows the merge unit's result
+of the frame's last block after 5 cycles. A frame's first block waits for the verdict of
+the frame before it, so the processing of two frames never overlaps. That wait takes
+about 20 cycles a frame and counts in no block time.
 
 A block takes 256 search cycles plus its stall cycles and at most 8 cycles of hand-over.
 The previous stream needs 8 words a block on average (640 words a block row), and 3 of
@@ -215,7 +224,8 @@ blocks then takes 22,400 cycles (190.6 us), 51.5% of the 370.4 us that a block r
 60 frames a second. The block time is counted from the cycle in which a block's first row
 is fetched to the cycle in which the next block's first row is fetched, and for the last
 block of a block row to its last fetch, stalls included. ``BLOCK_CYCLES`` holds the
-longest.
+longest. A frame's processing starts when its block (0, 0) starts, and the predictor
+latches the sample, the calibration and the sample age then.
 
 Flow predictor
 --------------
@@ -354,7 +364,10 @@ A ``clk_core`` toggle register enables the AXI clock gate (``sg13g2_slgcp_1``) e
 cycle, so ``clk_axi`` rises on edges 1, 3, 5 and so on of ``clk_core`` and stays in phase
 with it. Paths between ``clk_core`` and ``clk_axi`` are synchronous. ``axi_phase`` is the
 toggle register itself. In scan mode the gate's test enable passes every ``clk_core``
-edge. Only the video FIFOs' Gray pointers, their reset requests and the reset pins cross
+edge. Further clock gates of the same wrapper enable the large register banks that load
+rarely: each template row, each FIFO entry, the region tallies and the verdict copies.
+They are open while the core is in reset, so that these registers start from their reset
+values whatever state they powered up in. Only the video FIFOs' Gray pointers, their reset requests and the reset pins cross
 between asynchronous clocks, each through a two-flop synchronizer.
 
 The modes are ``func`` and ``shift``, with ``scan_mode`` and ``scan_en`` held by case

@@ -1626,10 +1626,17 @@ module ofm_tb;
     // Stop the live stream at an extra sof and let the other stream run two rows on, so that the held start
     // of frame, if the block takes the erroneous beat as one, is dropped again. A frame without sof is sent
     // on the live stream alone, so that no start of frame is left held.
+    // Drop valid after each stream's last beat, since a valid left high offers that beat again.
     fork
-      u_live.send(0, 0, inject == INJECT_EXTRA_SOF ? at + 1 : at + 4, 1'b0, stream == 0 ? inject : 0, at);
-      u_prev.send(0, 0, inject == INJECT_EXTRA_SOF ? at + 1 + 2 * ROW_BEATS : (inject == INJECT_NO_SOF ? 0 : at + 4),
-                  1'b0, stream == 1 ? inject : 0, at);
+      begin
+        u_live.send(0, 0, inject == INJECT_EXTRA_SOF ? at + 1 : at + 4, 1'b0, stream == 0 ? inject : 0, at);
+        u_live.idle();
+      end
+      begin
+        u_prev.send(0, 0, inject == INJECT_EXTRA_SOF ? at + 1 + 2 * ROW_BEATS : (inject == INJECT_NO_SOF ? 0 : at + 4),
+                    1'b0, stream == 1 ? inject : 0, at);
+        u_prev.idle();
+      end
     join
     stop_streams(1'b0);
     repeat (60)
