@@ -77,6 +77,15 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/inputs.sha256
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(FLOW_MAKE) $@
 
+# Floorplan and scan check, in the flow's environment, since only the router reads its own database
+FLOORPLAN_CHECK_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(FLOORPLAN_CHECK)) RUN_LOG_NAME_STEM=check_floorplan
+
+# Detailed placement and its timing, for judging the RTL at placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) $@
+
+PLACED_TIMING_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing
+
 .PHONY: floorplan place cts route final
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 

@@ -87,7 +87,7 @@ puts $report "buffers\t$buffers"
 puts $report "inverters\t$inverters"
 puts $report "ties\t$ties"
 puts $report "logic_cells\t$logic"
-puts $report "cell_area_um2\t[format %.1f $cell_area]"
+puts $report "stdcell_area_um2\t[format %.1f $cell_area]"
 puts $report "macro_area_um2\t[format %.1f $macro_area]"
 close $report
 puts "cells $total, logic cells $logic, buffers $buffers, inverters $inverters, ties $ties, macros $macro_count"
