@@ -15,7 +15,7 @@ include tools/flow.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all signoff ci rtl-lint bench early check-floorplan clean FORCE
+.PHONY: all signoff ci rtl-lint bench early check-floorplan placed-timing clean FORCE
 
 all: signoff
 
@@ -34,6 +34,10 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
 	$(FLOORPLAN_CHECK_RUN)
+
+# Setup slack of the detailed placement, before and after repair
+placed-timing: $(FLOW_RESULTS)/3_place.odb scripts/placed_timing.tcl
+	$(PLACED_TIMING_RUN) | grep placed_timing:
 
 # Continuous integration, in order
 ci:

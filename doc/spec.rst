@@ -189,7 +189,7 @@ Pipeline and stall
    * - F1
      - bank address and read enable registered at the banks, SRAM read
    * - F2
-     - DOUT captured beside each bank
+     - DOUT captured beside each bank, live and previous banks alike
    * - F3
      - 8:1 multiplexer for each of the three word positions, 192-bit window register
    * - F4
@@ -364,10 +364,10 @@ A ``clk_core`` toggle register enables the AXI clock gate (``sg13g2_slgcp_1``) e
 cycle, so ``clk_axi`` rises on edges 1, 3, 5 and so on of ``clk_core`` and stays in phase
 with it. Paths between ``clk_core`` and ``clk_axi`` are synchronous. ``axi_phase`` is the
 toggle register itself. In scan mode the gate's test enable passes every ``clk_core``
-edge. Further clock gates of the same wrapper enable the large register banks that load
-rarely: each template row, each FIFO entry, the region tallies and the verdict copies.
-They are open while the core is in reset, so that these registers start from their reset
-values whatever state they powered up in. Only the video FIFOs' Gray pointers, their reset requests and the reset pins cross
+edge. The AXI clock gate is the block's only clock gate. Registers that load rarely, such
+as the template rows, the FIFO entries and the region tallies, use enables, so that no
+register clocked by a gated clock takes data launched by the same edge of its ungated
+source. Only the video FIFOs' Gray pointers, their reset requests and the reset pins cross
 between asynchronous clocks, each through a two-flop synchronizer.
 
 The modes are ``func`` and ``shift``, with ``scan_mode`` and ``scan_en`` held by case

@@ -244,7 +244,6 @@ module obelisk_ofm #(
   ofm_video_fifo u_live_fifo (
     .video_clk   (clk_video),
     .video_rst_n (video_rst_n),
-    .test_mode   (scan_mode),
     .in_valid    (vid_live_valid),
     .in_data     ({vid_live_eol, vid_live_sof, vid_live_data}),
     .in_ready    (vid_live_ready),
@@ -258,7 +257,6 @@ module obelisk_ofm #(
   ofm_video_fifo u_prev_fifo (
     .video_clk   (clk_video),
     .video_rst_n (video_rst_n),
-    .test_mode   (scan_mode),
     .in_valid    (vid_prev_valid),
     .in_data     ({vid_prev_eol, vid_prev_sof, vid_prev_data}),
     .in_ready    (vid_prev_ready),
@@ -341,7 +339,6 @@ module obelisk_ofm #(
   ofm_template u_template (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .test_mode     (scan_mode),
     .load          (template_load),
     .load_ring     (template_ring),
     .load_column   (template_column),
@@ -492,7 +489,6 @@ module obelisk_ofm #(
   ofm_vote u_vote (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .test_mode         (scan_mode),
     .tex_min           (tex_min),
     .flat_sad          (flat_sad),
     .frozen_sad        (frozen_sad),

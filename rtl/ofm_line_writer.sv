@@ -55,6 +55,8 @@ module ofm_line_writer (
   logic [3:0]  band_q [2];
   logic [47:0] pack_q [2];
   logic [8:0]  held_q [2];
+  logic [1:0]  last_beat_q;
+  logic [1:0]  held_full_q;
   logic [1:0]  sof_taken_q;
   logic [3:0]  rows_q [2];
   logic [1:0]  done1_q;
@@ -95,7 +97,7 @@ module ofm_line_writer (
       word[s] = beat_q[s][8:2];
       band_ahead[s] = band_q[s] - finished_rows;
       room[s] = band_ahead[s][3] || band_ahead[s] <= 4'd2;
-      bad[s] = mode_q[s] == FRAME ? (sof[s] || eol[s] != (beat_q[s] == LAST_BEAT)) : !sof[s];
+      bad[s] = mode_q[s] == FRAME ? (sof[s] || eol[s] != last_beat_q[s]) : !sof[s];
       error[s] = video_up && head_valid[s] && (mode_q[s] == FRAME || mode_q[s] == GAP) && bad[s];
     end
   end
@@ -110,10 +112,10 @@ module ofm_line_writer (
     for (int s = 0; s < 2; s++) begin
       take[s] = !abort_now && head_valid[s] && room[s]
                 && (((mode_q[s] == FRAME || mode_q[s] == GAP) && !bad[s]) || pair_now);
-      release_held[s] = !abort_now && mode_q[s] == HOLD && drop[1-s] && held_q[s] == HOLD_LIMIT;
+      release_held[s] = !abort_now && mode_q[s] == HOLD && drop[1-s] && held_full_q[s];
       sof_now[s] = take[s] && sof[s];
       word_end[s] = beat_q[s][1:0] == 2'd3;
-      row_end[s] = beat_q[s] == LAST_BEAT;
+      row_end[s] = last_beat_q[s];
       band_end[s] = row_end[s] && line_q[s][2:0] == 3'd7;
       frame_end[s] = row_end[s] && line_q[s] == LAST_LINE;
     end
@@ -131,6 +133,8 @@ module ofm_line_writer (
         quad_q[s] <= 3'd0;
         band_q[s] <= 4'd0;
         held_q[s] <= 9'd0;
+        last_beat_q[s] <= 1'b0;
+        held_full_q[s] <= 1'b0;
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
@@ -139,20 +143,25 @@ module ofm_line_writer (
         end else if (mode_q[s] == HUNT && head_valid[s] && sof[s]) begin
           mode_q[s] <= HOLD;
           held_q[s] <= 9'd0;
+          held_full_q[s] <= 1'b0;
         end else if (release_held[s]) begin
           mode_q[s] <= HUNT;
         end else if (mode_q[s] == HOLD && drop[1-s]) begin
           held_q[s] <= held_q[s] + 9'd1;
+          held_full_q[s] <= held_q[s] == HOLD_LIMIT - 9'd1;
         end else if (take[s]) begin
           mode_q[s] <= frame_end[s] ? GAP : FRAME;
         end
+        // Flag the last beat of a row a beat ahead, to keep the 9-bit compare off the take path
         if (flush) begin
           beat_q[s] <= 9'd0;
+          last_beat_q[s] <= 1'b0;
           line_q[s] <= 9'd0;
           quad_q[s] <= 3'd0;
           band_q[s] <= 4'd0;
         end else if (take[s]) begin
           beat_q[s] <= row_end[s] ? 9'd0 : beat_q[s] + 9'd1;
+          last_beat_q[s] <= !row_end[s] && beat_q[s] == LAST_BEAT - 9'd1;
           if (row_end[s]) begin
             line_q[s] <= frame_end[s] ? 9'd0 : line_q[s] + 9'd1;
             if (line_q[s][1:0] == 2'd3)
@@ -168,8 +177,14 @@ module ofm_line_writer (
   // Pack four beats into a word
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (take[s] && !word_end[s])
-        pack_q[s][16*beat_q[s][1:0] +: 16] <= data[s];
+      if (take[s]) begin
+        case (beat_q[s][1:0])
+          2'd0: pack_q[s][15:0] <= data[s];
+          2'd1: pack_q[s][31:16] <= data[s];
+          2'd2: pack_q[s][47:32] <= data[s];
+          default: ;
+        endcase
+      end
     end
   end
 

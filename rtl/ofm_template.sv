@@ -2,7 +2,6 @@
 module ofm_template (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
 
   // Load requests of the scheduler
   input  logic         load,
@@ -39,12 +38,14 @@ module ofm_template (
   logic [3:0]  issue_upper_q;
   logic [3:0]  read_valid_q;
   logic [3:0]  read_upper_q;
+  logic [3:0]  capture_valid_q;
+  logic [3:0]  capture_upper_q;
+  logic [63:0] capture_q [4];
   logic [3:0]  write_banks;
   logic [3:0]  issue;
   logic [3:0]  upper;
   logic [7:0]  written_next;
   logic [15:0] row_enable;
-  logic [15:0] row_clk;
   logic [63:0] rows [16];
 
   // Issue one of the two reads of each bank unless the writer takes the bank
@@ -115,47 +116,51 @@ module ofm_template (
     if (!rst_n) begin
       issue_valid_q <= 4'h0;
       read_valid_q <= 4'h0;
+      capture_valid_q <= 4'h0;
     end else begin
       issue_valid_q <= issue;
       read_valid_q <= issue_valid_q;
+      capture_valid_q <= read_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     issue_upper_q <= upper;
     read_upper_q <= issue_upper_q;
+    capture_upper_q <= read_upper_q;
+  end
+
+  // F2: capture every bank's DOUT beside its pins, with no logic in between
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++)
+      capture_q[j] <= bank_dout[64*j +: 64];
   end
 
   always_comb begin
     written_next = written_q;
     for (int j = 0; j < 4; j++) begin
-      if (read_valid_q[j])
-        written_next[j + 4 * int'(read_upper_q[j])] = 1'b1;
+      if (capture_valid_q[j])
+        written_next[j + 4 * int'(capture_upper_q[j])] = 1'b1;
     end
   end
 
   assign load_done = loading_q && written_next == 8'hFF && !flush && !load;
 
-  // Buffer rows take DOUT straight from the bank of their row (row r in bank r mod 4) through a clock gate
+  // Buffer rows take the capture of the bank of their row (row r in bank r mod 4)
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int r = 0; r < 8; r++)
-        row_enable[8*p + r] = read_valid_q[r % 4] && read_upper_q[r % 4] == (r >= 4) && buffer_q == p[0];
+        row_enable[8*p + r] = capture_valid_q[r % 4] && capture_upper_q[r % 4] == (r >= 4) && buffer_q == p[0];
     end
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_row
     logic [63:0] row_q;
 
-    ofm_clock_gate u_row_gate (
-      .clk         (clk),
-      .enable      (row_enable[i]),
-      .test_enable (test_mode),
-      .gated_clk   (row_clk[i])
-    );
-
-    always_ff @(posedge row_clk[i])
-      row_q <= bank_dout[64*(i%4) +: 64];
+    always_ff @(posedge clk) begin
+      if (row_enable[i])
+        row_q <= capture_q[i%4];
+    end
 
     assign rows[i] = row_q;
   end

@@ -4,7 +4,6 @@ module ofm_video_fifo (
   // Write side at the port
   input  logic        video_clk,
   input  logic        video_rst_n,
-  input  logic        test_mode,
   input  logic        in_valid,
   input  logic [17:0] in_data,
   output logic        in_ready,
@@ -80,20 +79,14 @@ module ofm_video_fifo (
     end
   end
 
-  // Each entry takes the port register through its own clock gate
+  // Each entry takes the port register when the write pointer selects it
   for (genvar i = 0; i < 16; i++) begin : g_entry
-    logic        entry_clk;
     logic [17:0] entry_q;
 
-    ofm_clock_gate u_entry_gate (
-      .clk         (video_clk),
-      .enable      (beat && write_pointer_q[3:0] == 4'(i)),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk)
-      entry_q <= in_data_q;
+    always_ff @(posedge video_clk) begin
+      if (beat && write_pointer_q[3:0] == 4'(i))
+        entry_q <= in_data_q;
+    end
 
     assign entries[i] = entry_q;
   end

@@ -2,7 +2,6 @@
 module ofm_vote (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
 
   // Thresholds from the register file
   input  logic [13:0]  tex_min,
@@ -226,23 +225,15 @@ module ofm_vote (
   end
 
   for (genvar r = 0; r < 12; r++) begin : g_region
-    logic       region_clk;
     logic [8:0] tally_q [4];
     logic [8:0] counted_q;
 
-    ofm_clock_gate u_region_gate (
-      .clk         (clk),
-      .enable      (clear || (counts && region1_q == 4'(r)) || !rst_n),
-      .test_enable (test_mode),
-      .gated_clk   (region_clk)
-    );
-
-    always_ff @(posedge region_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int c = 0; c < 4; c++)
           tally_q[c] <= 9'd0;
         counted_q <= 9'd0;
-      end else begin
+      end else if (clear || (counts && region1_q == 4'(r))) begin
         for (int c = 0; c < 4; c++)
           tally_q[c] <= tally_next[c];
         counted_q <= counted_next;
@@ -339,23 +330,14 @@ module ofm_vote (
   assign verdict = verdict_q;
   assign fault = fault_q;
 
-  // Verdict registers, changed in the cycle of the verdict behind one clock gate
-  logic verdict_clk;
-
-  ofm_clock_gate u_verdict_gate (
-    .clk         (clk),
-    .enable      (verdict_q || !rst_n),
-    .test_enable (test_mode),
-    .gated_clk   (verdict_clk)
-  );
-
-  always_ff @(posedge verdict_clk or negedge rst_n) begin
+  // Verdict registers, changed in the cycle of the verdict
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_count_q <= 16'd0;
       region_verdict_a_q <= 32'd0;
       region_verdict_b_q <= 32'd0;
       region_tally_q <= '0;
-    end else begin
+    end else if (verdict_q) begin
       verdict_count_q <= verdict_count_q + 16'd1;
       region_verdict_a_q <= {4'd0, voted_frozen_q, 4'd0, voted_q};
       region_verdict_b_q <= {4'd0, voted_misaligned_q, 4'd0, voted_untextured_q};
