@@ -15,7 +15,7 @@ include tools/flow.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all signoff ci rtl-lint bench early check-floorplan placed-timing clean FORCE
+.PHONY: all signoff ci model-check rtl-lint bench early check-floorplan placed-timing clean FORCE
 
 all: signoff
 
@@ -25,7 +25,12 @@ rtl-lint: $(LINT_CELLS)
 
 # Testbench on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# Reference model self-tests and the stored cases against the model
+model-check:
+	python3 model/test_model.py
+	python3 model/ofm_model.py case --check
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -40,14 +45,11 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb scripts/placed_timing.tcl
 	$(PLACED_TIMING_RUN) | grep placed_timing:
 
 # Continuous integration, in order
+CI_STEPS := model-check rtl-lint bench synth place check-floorplan early eqcheck
+
 ci:
-	$(MAKE) rtl-lint
-	$(MAKE) bench
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) early
-	$(MAKE) eqcheck
+	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Every result from the committed files
 signoff:
