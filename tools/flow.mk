@@ -120,3 +120,26 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 
 .PHONY: eqcheck
 eqcheck: $(EQUIV_DIR)/passed
+
+# Longer regression in the four-state simulator
+# Runs that do not fit the sign-off bench's time: whole frames of every case and the stale-sample run.
+SIM_EXE := poppy
+REGRESS_DIR := $(BUILD)/regress
+REGRESS_CASES := healthy_100kmh frozen untextured mixed grey_lower_highway frozen_lower_highway
+REGRESS_RUNS := $(foreach case,$(REGRESS_CASES),all_frames.$(case)) stale
+REGRESS_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+
+$(REGRESS_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) FORCE
+	mkdir -p $(@D)
+	$(SIM_EXE) sim +define+FUNCTIONAL --top ofm_tb $(REGRESS_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	  +test=$(word 1,$(subst ., ,$*)) $(if $(word 2,$(subst ., ,$*)),+case=$(word 2,$(subst ., ,$*))) \
+	  +period_ns=8.5106 > $@ 2>&1 || { tail -5 $@; echo "regress: $* FAILED"; exit 1; }
+	grep -q '^BENCH PASS' $@ && ! grep -q 'BENCH FAIL' $@ || { tail -5 $@; echo "regress: $* FAILED"; exit 1; }
+	@echo "regress: $* passed"
+
+.PHONY: regress
+regress: $(foreach run,$(REGRESS_RUNS),$(REGRESS_DIR)/$(run).log)
