@@ -113,8 +113,10 @@ Second review
      - medium
      - Untextured and frozen are decided first, whatever the expected flow. Unchecked
        applies only to the choice between consistent and outlier.
-     - ``+test=reset_core`` and ``+test=reset_video``, whose recovery frames are the frozen
-       and untextured scenes (whole frames, bottom rows included).
+     - The longer regression's whole frames of the cases ``grey_lower_highway`` and
+       ``frozen_lower_highway`` (100 km/h, lower third grey or frozen), and
+       ``+test=reset_core`` and ``+test=reset_video``, whose recovery frames are the frozen
+       and untextured scenes.
    * - After an aborted frame the writer and the scheduler have no common block-row count,
        and slots of block rows that never run are never released.
      - medium

@@ -177,6 +177,32 @@ def build_cases():
         [Frame(0x6AC2B8F4, True, mix_motion(expected_motion(speed, yaw, mixed_config), 0x13572468))],
         expected_flags=0,
         writes=writes))
+    speed = model.speed_to_q8(100)
+    yaw = model.yaw_to_q12(0.1)
+    lower_regions = (8, 9, 10, 11)
+    cases.append(Case(
+        "grey_lower_highway",
+        "Lower third grey at 100 km/h in a left turn: regions 8 to 11 are flat in both "
+        "pictures, although the expected flow there leaves the search range, and the rest "
+        "moves by its expected flow.",
+        100, 0.1,
+        [Frame(0x5A17C0DE, True, flatten_regions(expected_motion(speed, yaw, default), lower_regions))],
+        expected_flags=4))
+
+    frozen_lower = expected_motion(speed, yaw, default)
+    for index in range(model.BLOCKS):
+        row, column = divmod(index, model.COLUMNS)
+        if model.region_of(row, column) in lower_regions:
+            frozen_lower.dx[index] = 0
+            frozen_lower.dy[index] = 0
+    cases.append(Case(
+        "frozen_lower_highway",
+        "Lower third frozen at 100 km/h in a left turn: regions 8 to 11 repeat the previous "
+        "picture with no noise, although their expected flow leaves the search range, and "
+        "the rest moves by its expected flow.",
+        100, 0.1,
+        [Frame(0x3F08B2A5, False, frozen_lower)],
+        expected_flags=1))
     return cases
 
 
