@@ -61,6 +61,16 @@ them.
      -
      - 720,389
      - placed-timing
+   * - R5
+     - 8366aa7
+     - detailed route (stock tree)
+     - -1.42 at global route
+     - -9.50 at global route
+     - 408 hold cells, 0 left
+     - 1,458 tracks on 923 edges
+     - 0
+     - 720,389 before the tree
+     - first-route
    * - F1
      - trial synthesis
      - global route
