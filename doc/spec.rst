@@ -383,7 +383,9 @@ The 13 macros cover 12 x 784.48 x 191.34 + 784.48 x 118.78 = 1.894 mm\ :sup:`2`.
 is sized so that the synthesized standard cells (before scan replacement, without taps or
 fill) and the macros fill 52% of it, with an aspect ratio of 1.5. The plan's estimate of
 0.63 mm\ :sup:`2` of cells gives a core of about 2,700 by 1,800 um, and the flow computes
-the outline from the first synthesis. From south to north:
+the outline from each synthesis. The synthesis of run R4 gave 0.720 mm\ :sup:`2` of
+cells, so (0.720 + 1.894) / 0.52 = 5.03 mm\ :sup:`2` and a core of 2,746.56 by
+1,829.52 um. From south to north:
 
 .. list-table::
    :header-rows: 1
