@@ -38,12 +38,13 @@ reason = "both resets are asserted asynchronously and released through a two-flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_live_fifo.write_gray", "u_prev_fifo.write_gray", "u_live_fifo.read_gray", "u_prev_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+from = ["u_live_fifo.write_gray_q", "u_prev_fifo.write_gray_q", "u_live_fifo.read_gray_q", "u_prev_fifo.read_gray_q",
+        "u_live_fifo.core_alive_q", "u_prev_fifo.core_alive_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, and the flag that the core side is out of reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_live_fifo.storage", "u_prev_fifo.storage"]
+from = ["u_live_fifo.g_entry*", "u_prev_fifo.g_entry*"]
 reason = "FIFO words are read only after the synchronized write pointer shows them written"
 
 # Scan
