@@ -84,6 +84,8 @@ FLOORPLAN_CHECK_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(FLOORPLAN_CHECK)) 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) $@
 
+CLOCK_CHECK_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl) RUN_LOG_NAME_STEM=clock_tree
+
 PLACED_TIMING_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing
 
 .PHONY: floorplan place cts route final
