@@ -15,7 +15,7 @@ include tools/flow.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all signoff ci model-check rtl-lint bench early check-floorplan placed-timing picture clean FORCE
+.PHONY: all signoff ci model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -43,6 +43,10 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
 # Setup slack of the detailed placement, before and after repair
 placed-timing: $(FLOW_RESULTS)/3_place.odb scripts/placed_timing.tcl
 	$(PLACED_TIMING_RUN) | grep placed_timing:
+
+# Clock insertion delay and skew after the tree
+clock-check: scripts/clock_tree.tcl
+	$(CLOCK_CHECK_RUN) | grep clock_tree:
 
 # Layout picture of the placed design
 picture: $(PLACED_DEF) scripts/layout_picture.tcl

@@ -35,3 +35,11 @@ That is the insertion delay that the plan's review predicted (finding 3), above 
 the repair after the tree. Global routing still overflowed without stopping detailed
 routing; the congestion map of the first full pass decides whether the gaps between
 neighbouring banks need routing blockages.
+
+``make clock-check`` (scripts/clock_tree.tcl) measures the tree of R5 at the slow corner
+over every register and macro clock pin of ``clk_core`` and ``clk_axi``, and fails::
+
+   clock_tree: clk_core  7297 pins, earliest 2.362 ns, latest 3.484 ns
+   clock_tree: clk_axi    260 pins, earliest 3.084 ns, latest 3.456 ns
+   clock_tree: FAIL insertion delay 3.484 ns, limit 3.0 ns
+   clock_tree: FAIL skew 1.122 ns over 7557 pins, limit 0.6 ns

@@ -1,0 +1,89 @@
+# Clock insertion delay and skew
+
+# Run it in the flow's environment (make run RUN_SCRIPT=...). CLOCK_CHECK_STAGE names the
+# database after the clock tree (4_cts by default). It measures, at the slow corner with
+# 5% derates, the clock arrival at every register and macro clock pin of clk_core and
+# clk_axi, and fails if the latest arrival exceeds the insertion limit or the spread
+# exceeds the skew limit.
+
+set insertion_limit 3.0
+set skew_limit 0.6
+
+proc fail {message} {
+  puts "clock_tree: ERROR $message"
+  exit 1
+}
+
+# Read the design after the tree
+set stage [expr {[info exists ::env(CLOCK_CHECK_STAGE)] ? $::env(CLOCK_CHECK_STAGE) : "4_cts"}]
+set design $::env(RESULTS_DIR)/$stage.odb
+if {![file readable $design]} {
+  fail "cannot read $design"
+}
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $design
+read_sdc $::env(RESULTS_DIR)/$stage.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Collect the clock pins of registers and macros
+set sinks [get_pins -hierarchical * -filter "is_register_clock==1"]
+set macros [get_cells -hierarchical * -filter "ref_name=~RM_IHPSG13_*"]
+if {[llength $macros] != 13} {
+  fail "found [llength $macros] SRAM macros, not 13"
+}
+foreach macro $macros {
+  set sinks [concat $sinks [get_pins -of_objects $macro -filter "name==A_CLK"]]
+}
+
+# Measure each clock's arrivals
+set earliest 1e9
+set latest -1e9
+set counted 0
+foreach clock {clk_core clk_axi} {
+  set low 1e9
+  set high -1e9
+  set count 0
+  foreach pin $sinks {
+    if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      fail "no arrival at [get_full_name $pin]"
+    }
+    set low [expr {min($low, $early)}]
+    set high [expr {max($high, $late)}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no clock pin of $clock"
+  }
+  puts [format "clock_tree: %-8s %5d pins, earliest %.3f ns, latest %.3f ns" $clock $count $low $high]
+  set earliest [expr {min($earliest, $low)}]
+  set latest [expr {max($latest, $high)}]
+  incr counted $count
+}
+
+# Judge against the limits
+set failures 0
+set skew [expr {$latest - $earliest}]
+if {$latest > $insertion_limit} {
+  puts [format "clock_tree: FAIL insertion delay %.3f ns, limit %.1f ns" $latest $insertion_limit]
+  incr failures
+} else {
+  puts [format "clock_tree: PASS insertion delay %.3f ns, limit %.1f ns" $latest $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  puts [format "clock_tree: FAIL skew %.3f ns over %d pins, limit %.1f ns" $skew $counted $skew_limit]
+  incr failures
+} else {
+  puts [format "clock_tree: PASS skew %.3f ns over %d pins, limit %.1f ns" $skew $counted $skew_limit]
+}
+if {$failures > 0} {
+  exit 1
+}
