@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 50,
     "plusargs": [
       "+test=workload",
       "+test=back_to_back",
@@ -66,7 +66,8 @@
       "+test=reset_both",
       "+test=streams",
       "+test=axi",
-      "+test=samples"
+      "+test=samples",
+      "+test=classes"
     ]
   },
   "spec": "doc/spec.rst",

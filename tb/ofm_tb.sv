@@ -405,6 +405,9 @@ module ofm_tb;
   // ------------------------------------------------------------------
   // Vehicle samples
 
+  // Register values written, for the samples and the register checks
+  logic [31:0] shadow [logic [11:0]];
+
   bit          vm_busy = 1'b0;
   logic [15:0] sample_sequence = 16'd1;
 
@@ -445,16 +448,22 @@ module ofm_tb;
     vm_valid = 1'b0;
   endtask
 
+  // The case's sample. Its yaw rate is replaced by one with the same yaw flow next to a step of that flow,
+  // so that the latched yaw rate must be right to the bit for the expected flow to match.
+  function automatic logic [63:0] case_sample_now();
+    logic [15:0] yaw;
+    yaw = step_yaw(case_sample[31:16], shadow[ADDR_CAL_FOCAL], shadow[ADDR_CAL_DT]);
+    return make_sample(case_sample[15:0], yaw, sample_sequence, case_sample[55:48]);
+  endfunction
+
   // The case's sample with the next sequence number
   function automatic logic [63:0] next_case_sample();
     sample_sequence++;
-    return make_sample(case_sample[15:0], case_sample[31:16], sample_sequence, case_sample[55:48]);
+    return case_sample_now();
   endfunction
 
   // ------------------------------------------------------------------
   // Register access
-
-  logic [31:0] shadow [logic [11:0]];
 
   task automatic reset_shadow();
     foreach (REGS[i])
@@ -736,7 +745,7 @@ module ofm_tb;
     apply_case_registers();
     u_axi.unlock();
     vm_lock();
-    vm_send(make_sample(case_sample[15:0], case_sample[31:16], sample_sequence, case_sample[55:48]));
+    vm_send(case_sample_now());
     vm_unlock();
     note("block out of reset, case registers written, sample sent");
   endtask
@@ -1033,6 +1042,56 @@ module ofm_tb;
     wait_verdicts(frame_total);
   endtask
 
+  // Back-to-back frames, then a live start of frame taken straight after the frame while the previous stream
+  // starts its next frame without sof. The live frame never pairs, so the abort leaves the frame number alone.
+  task automatic test_back_to_back();
+    int          frames [$];
+    logic [31:0] count_before;
+    logic [31:0] progress;
+
+    run_all_frames("back_to_back");
+    while (!live_complete || !prev_complete)
+      @(posedge clk_video);
+    u_axi.lock();
+    reg_read(ADDR_FRAME_COUNT, count_before);
+    u_axi.unlock();
+
+    // Let the live start of frame reach the writer before the previous stream's bad first beat
+    u_live.send(0, 0, 8);
+    u_live.idle();
+    repeat (40)
+      @(posedge clk_core);
+    u_prev.send(0, 0, 8, 1'b0, INJECT_NO_SOF, 0);
+    u_prev.idle();
+    repeat (60)
+      @(posedge clk_core);
+    u_axi.lock();
+    check_reg(ADDR_STREAM_STATUS, 32'h2, 32'hFFFF_FFFF, "previous frame without sof after a live sof");
+    check_reg(ADDR_FRAME_COUNT, {count_before[31:16] + 16'd1, count_before[15:0]}, 32'hFFFF_FFFF,
+              "previous frame without sof after a live sof, FRAME_COUNT");
+    reg_write(ADDR_STREAM_STATUS, 32'h3);
+    reg_write(ADDR_IRQ_STATUS, 32'h04);
+    u_axi.unlock();
+
+    // The next pair is frame 2
+    frames = {0};
+    play(frames);
+    forever begin
+      u_axi.lock();
+      reg_read(ADDR_PROGRESS, progress);
+      u_axi.unlock();
+      if (progress[13] === 1'b1)
+        break;
+      repeat (64)
+        @(posedge clk_core);
+    end
+    if (progress[31:16] !== 16'd2)
+      fail($sformatf("PROGRESS %h after the unpaired live frame, expected frame 2", progress));
+    else
+      note("unpaired live frame left the frame number alone");
+    stop_streams(1'b0);
+  endtask
+
   // Sustained workload: longest block time against the time measured from outside
   task automatic test_workload();
     int          frames [$];
@@ -1173,8 +1232,25 @@ module ofm_tb;
     note("registers and sample of the mixed scene sent during frame 0");
     wait_verdicts(1);
 
-    // Walk frame 0's log while frame 1 writes its own
+    // Change every sampled register once frame 1 is being searched; frame 1 must still match the model
     wait_progress(1, 0, 1);
+    u_axi.lock();
+    reg_write(ADDR_CAL_FOCAL, 32'd700);
+    reg_write(ADDR_CAL_HEIGHT, 32'd2000);
+    reg_write(ADDR_CAL_HORIZON, 32'd40);
+    reg_write(ADDR_CAL_CENTER, 32'd200);
+    reg_write(ADDR_CAL_DT, 32'd30000);
+    reg_write(ADDR_FLOW_MARGIN, 32'd8);
+    reg_write(ADDR_TEX_MIN, 32'd200);
+    reg_write(ADDR_FROZEN_SAD, 32'd0);
+    reg_write(ADDR_FLAT_SAD, 32'd1000);
+    reg_write(ADDR_VOTE_MIN, 32'd10);
+    reg_write(ADDR_VOTE_THRESHOLDS, 32'h0011_1111);
+    reg_write(ADDR_SAMPLE_STALE, 32'd0);
+    u_axi.unlock();
+    note("calibration, class and vote registers changed during frame 1");
+
+    // Walk frame 0's log while frame 1 writes its own
     for (int walk = 0; walk < 24; walk++) begin
       u_axi.lock();
       for (int i = 0; i < stored; i++) begin
@@ -1222,6 +1298,194 @@ module ofm_tb;
     wait_verdicts(2);
   endtask
 
+  // Expectation of frame f from the case's block results, the written registers and the sample, by the
+  // specification's flow predictor, class rules, regions and log
+  task automatic expect_from_blocks(int f, bit usable, logic [15:0] speed, logic [15:0] yaw);
+    int          tally [12][4];
+    int          counted;
+    int          region;
+    int          row;
+    int          column;
+    int          best;
+    int          dx;
+    int          dy;
+    int          kind;
+    int          margin;
+    int          outliers;
+    longint      travel;
+    longint      fh;
+    longint      ex_yaw;
+    longint      yr;
+    longint      xr;
+    longint      den;
+    longint      ex;
+    longint      ey;
+    logic [11:0] voted;
+    logic [11:0] voted_frozen;
+    logic [11:0] voted_untextured;
+    logic [11:0] voted_misaligned;
+    logic [2:0]  flags;
+    logic [31:0] thresholds;
+
+    for (int l = 0; l < EXPECT_LINES; l++)
+      expect_value[f][l] = '0;
+    foreach (tally[r, k])
+      tally[r][k] = 0;
+    travel = (longint'(speed) * longint'(shadow[ADDR_CAL_DT][15:0])) >> 18;
+    fh = longint'(shadow[ADDR_CAL_FOCAL][9:0]) * longint'(shadow[ADDR_CAL_HEIGHT][11:0]);
+    ex_yaw = yaw_flow(yaw, shadow[ADDR_CAL_FOCAL], shadow[ADDR_CAL_DT]);
+    margin = int'(shadow[ADDR_FLOW_MARGIN][7:0]);
+    outliers = 0;
+
+    for (int b = 0; b < BLOCKS; b++) begin
+      row = b / 80;
+      column = b % 80;
+      best = block_best_sad(b);
+      dx = block_dx(b);
+      dy = block_dy(b);
+
+      // Predict the block's flow
+      yr = 8 * row + 4 - longint'(shadow[ADDR_CAL_HORIZON][8:0]);
+      xr = 8 * column + 4 - longint'(shadow[ADDR_CAL_CENTER][9:0]);
+      ex = ex_yaw;
+      ey = 0;
+      if (yr > 0) begin
+        den = fh + yr * travel;
+        if (den != 0) begin
+          ey = -((yr * yr * travel * 16) / den);
+          ex = ex_yaw - (xr > 0 ? 1 : xr < 0 ? -1 : 0) * (((xr < 0 ? -xr : xr) * yr * travel * 16) / den);
+        end
+      end
+      ex = ex > 2047 ? 2047 : ex < -2048 ? -2048 : ex;
+      ey = ey > 2047 ? 2047 : ey < -2048 ? -2048 : ey;
+
+      // Take the first class whose rule holds
+      if (block_second_sad(b) - best < int'(shadow[ADDR_TEX_MIN]) && best <= int'(shadow[ADDR_FLAT_SAD]))
+        kind = 3;
+      else if (dx == 0 && dy == 0 && best <= int'(shadow[ADDR_FROZEN_SAD]))
+        kind = 2;
+      else if (!usable || ex - margin < 16 * (column == 0 ? 0 : column == 1 ? -8 : -16)
+               || ex + margin > 16 * (column == 79 ? 0 : column == 78 ? 8 : 15)
+               || ey - margin < 16 * (row == 0 ? 0 : -8) || ey + margin > 16 * (row == 44 ? 0 : 7))
+        kind = 4;
+      else if ((16 * dx - ex <= margin && ex - 16 * dx <= margin) && (16 * dy - ey <= margin && ey - 16 * dy <= margin))
+        kind = 0;
+      else
+        kind = 1;
+      if (kind == 4)
+        continue;
+      region = (row / 15) * 4 + column / 20;
+      tally[region][kind]++;
+
+      // Log the first 128 outliers in raster order
+      if (kind == 1) begin
+        if (outliers < 128)
+          expect_value[f][28 + outliers] = {2'b00, 12'(ey), 12'(ex), 14'(best), 5'(dy), 6'(dx), 6'(row), 7'(column)};
+        outliers++;
+      end
+    end
+
+    // Vote as the specification's region rules say
+    thresholds = shadow[ADDR_VOTE_THRESHOLDS];
+    voted = '0;
+    voted_frozen = '0;
+    voted_untextured = '0;
+    voted_misaligned = '0;
+    for (int r = 0; r < 12; r++) begin
+      counted = tally[r][0] + tally[r][1] + tally[r][2] + tally[r][3];
+      if (counted < int'(shadow[ADDR_VOTE_MIN]))
+        continue;
+      voted[r] = 1'b1;
+      if (16 * tally[r][2] >= int'(thresholds[3:0]) * counted)
+        voted_frozen[r] = 1'b1;
+      else if (16 * tally[r][3] >= int'(thresholds[7:4]) * counted)
+        voted_untextured[r] = 1'b1;
+      else if (16 * tally[r][1] >= int'(thresholds[11:8]) * counted)
+        voted_misaligned[r] = 1'b1;
+    end
+    flags[0] = $countones(voted_frozen) >= int'(thresholds[15:12]);
+    flags[1] = $countones(voted_misaligned) >= int'(thresholds[23:20]);
+    flags[2] = $countones(voted_untextured) >= int'(thresholds[19:16]);
+
+    // Fill the lines in the order of expect_F.hex
+    expect_value[f][0] = {61'd0, flags};
+    expect_value[f][1] = {32'd0, 4'd0, voted_frozen, 4'd0, voted};
+    expect_value[f][2] = {32'd0, 4'd0, voted_misaligned, 4'd0, voted_untextured};
+    for (int r = 0; r < 12; r++) begin
+      expect_value[f][3 + 2 * r] = {32'd0, 7'd0, 9'(tally[r][1]), 7'd0, 9'(tally[r][0])};
+      expect_value[f][4 + 2 * r] = {32'd0, 7'd0, 9'(tally[r][3]), 7'd0, 9'(tally[r][2])};
+    end
+    expect_value[f][27] = {44'd0, 12'(outliers), 8'(outliers > 128 ? 128 : outliers)};
+    frame_case[f] = {frame_case[f], usable ? " with the bench's calibration" : " without a usable sample"};
+  endtask
+
+  // Put the untextured rule on its SAD bound for the untextured case: TEX_MIN at its maximum, so that the rule
+  // turns on the best SAD alone, and FLAT_SAD one below an odd best SAD, so that bit 0 of that SAD decides the
+  // block's class. The block is the first whose best match lies at dx = -5 or +11, which lane 11 finds.
+  task automatic set_flat_bound();
+    int    chosen;
+    string problem;
+    problem = load_blocks("untextured", 0);
+    if (problem != "") begin
+      fail({"test case not readable: ", problem});
+      finish_run();
+    end
+    chosen = -1;
+    for (int b = 0; b < BLOCKS && chosen < 0; b++)
+      if ((block_dx(b) == -5 || block_dx(b) == 11) && block_best_sad(b) % 2 == 1)
+        chosen = b;
+    if (chosen < 0) begin
+      fail("untextured frame 0 has no odd best SAD at dx = -5 or +11");
+      finish_run();
+    end
+    note($sformatf("block %0d has best SAD %0d at (%0d, %0d), FLAT_SAD set one below", chosen, block_best_sad(chosen),
+                   block_dx(chosen), block_dy(chosen)));
+    u_axi.lock();
+    reg_write(ADDR_SAMPLE_STALE, 32'd0);
+    reg_write(ADDR_TEX_MIN, 32'h3FFF);
+    reg_write(ADDR_FLAT_SAD, 32'(block_best_sad(chosen) - 1));
+    u_axi.unlock();
+  endtask
+
+  // Calibration and class rules from the bench's own expectation: one untextured frame with TEX_MIN 0, so every
+  // flat block matches every candidate inside the frame with SAD 0 and is classed by its first candidate. Only
+  // block (0, 0) has (0, 0) first, so a candidate outside the frame that is not masked takes its frozen class
+  // away. A low focal length and camera height and the horizon near the top make the road flow of most blocks
+  // depend on the low bits of its dividend, and the flat blocks of block row 1 fill the log with it.
+  task automatic test_classes();
+    int          frames [$];
+    string       problem;
+    logic [63:0] sample;
+    load("untextured");
+    problem = load_blocks("untextured", 0);
+    if (problem != "") begin
+      fail({"test case not readable: ", problem});
+      finish_run();
+    end
+    bring_up();
+    u_axi.lock();
+    reg_write(ADDR_TEX_MIN, 32'd0);
+    reg_write(ADDR_FROZEN_SAD, 32'd32);
+    reg_write(ADDR_CAL_FOCAL, 32'd200);
+    reg_write(ADDR_CAL_HEIGHT, 32'd60);
+    reg_write(ADDR_CAL_HORIZON, 32'd5);
+    u_axi.unlock();
+    case_sample[15:0] = 16'd1000;
+    sample = next_case_sample();
+    vm_lock();
+    vm_send(sample);
+    vm_unlock();
+    expect_from_blocks(0, 1'b1, sample[15:0], sample[31:16]);
+    note($sformatf("expectation made for speed %0d and yaw rate %0d, %0d outliers", sample[15:0],
+                   $signed(sample[31:16]), expect_value[0][27][19:8]));
+    if (expect_value[0][4][8:0] == 0)
+      fail("the untextured frame gives region 0 no frozen block");
+    expect_frame(0, 0);
+    frames = {0};
+    play(frames);
+    wait_verdicts(1);
+  endtask
+
   // Core reset alone: sweep, every register at its reset value, then a whole frame of the frozen scene
   task automatic test_reset_core();
     load("frozen");
@@ -1246,6 +1510,8 @@ module ofm_tb;
     u_axi.lock();
     reg_write(ADDR_IRQ_ENABLE, 32'h08);
     u_axi.unlock();
+    set_flat_bound();
+    expect_from_blocks(0, 1'b0, 16'd0, 16'd0);
     vm_lock();
     bad = next_case_sample();
     bad[63:56] = ~bad[63:56];
@@ -1762,7 +2028,7 @@ module ofm_tb;
       "frozen":       begin watchdog_ns = 14.0e6; run_one_frame("frozen");          end
       "untextured":   begin watchdog_ns = 14.0e6; run_one_frame("untextured");      end
       "misaligned":   begin watchdog_ns = 24.0e6; test_misaligned();                end
-      "back_to_back": begin watchdog_ns = 24.0e6; run_all_frames("back_to_back");   end
+      "back_to_back": begin watchdog_ns = 24.0e6; test_back_to_back();              end
       "reset_core":   begin watchdog_ns = 18.0e6; test_reset_core();                end
       "reset_video":  begin watchdog_ns = 20.0e6; test_reset_video();               end
       "reset_both":   begin watchdog_ns = 18.0e6; test_reset_both();                end
@@ -1770,6 +2036,7 @@ module ofm_tb;
       "samples":      begin watchdog_ns = 1.0e6;  test_samples();                   end
       "streams":      begin watchdog_ns = 18.0e6; test_streams();                   end
       "stale":        begin watchdog_ns = 45.0e6; test_stale();                     end
+      "classes":      begin watchdog_ns = 14.0e6; test_classes();                   end
       "all_frames": begin
         if (!$value$plusargs("case=%s", name))
           name = "back_to_back";

@@ -251,6 +251,60 @@ package ofm_tb_pkg;
     return {prev_pixel(f, x + 1, y), prev_pixel(f, x, y)};
   endfunction
 
+  // Block results of a case frame, from blocks_F.hex
+  logic [63:0] block_result [BLOCKS];
+
+  function automatic string load_blocks(string name, int f);
+    string path;
+    path = $sformatf("tests/cases/%s/blocks_%0d.hex", name, f);
+    foreach (block_result[b])
+      block_result[b] = '1;
+    $readmemh(path, block_result);
+    foreach (block_result[b])
+      if (block_result[b] === '1 || $isunknown(block_result[b]))
+        return $sformatf("%s is missing or short (line %0d)", path, b);
+    return "";
+  endfunction
+
+  function automatic int block_best_sad(int b);
+    return int'(block_result[b][13:0]);
+  endfunction
+
+  function automatic int block_second_sad(int b);
+    return int'(block_result[b][27:14]);
+  endfunction
+
+  function automatic int block_dx(int b);
+    return int'($signed(block_result[b][33:28]));
+  endfunction
+
+  function automatic int block_dy(int b);
+    return int'($signed(block_result[b][38:34]));
+  endfunction
+
+  // Yaw flow of the specification, -((CAL_FOCAL x yaw x CAL_DT) >>> 28)
+  function automatic longint yaw_flow(logic [15:0] yaw, logic [31:0] focal, logic [31:0] dt);
+    longint product;
+    product = longint'(focal[9:0]) * longint'($signed(yaw)) * longint'(dt[15:0]);
+    return -(product >>> 28);
+  endfunction
+
+  // Yaw rate nearest to yaw with the same yaw flow, at which inverting bit 2 crosses a step of the flow
+  function automatic logic [15:0] step_yaw(logic [15:0] yaw, logic [31:0] focal, logic [31:0] dt);
+    longint flow;
+    int     trial;
+    flow = yaw_flow(yaw, focal, dt);
+    for (int distance = 0; distance < 256; distance++)
+      for (int side = -1; side <= 1; side += 2) begin
+        trial = int'($signed(yaw)) + side * distance;
+        if (trial < -32768 || trial > 32767)
+          continue;
+        if (yaw_flow(16'(trial), focal, dt) == flow && yaw_flow(16'(trial) ^ 16'h0004, focal, dt) != flow)
+          return 16'(trial);
+      end
+    return yaw;
+  endfunction
+
   // Vehicle sample with its check byte
   function automatic logic [63:0] make_sample(logic [15:0] speed, logic [15:0] yaw, logic [15:0] sequence_number,
                                                logic [7:0] flags = 8'h03);
