@@ -466,8 +466,10 @@ must run while a reset pin is low. In scan mode the synchronizers are bypassed.
      - registers, the verdict outputs, the log's readable half, the vehicle samples
 
 170 ns covers 20 cycles of ``clk_core`` and 12.6 cycles of ``clk_video``: the
-synchronizers of both domains, the Gray pointers crossing back, and the flush of the
-search pipeline that an abort needs before the streams are accepted again. While either
+synchronizers of both domains and the Gray pointers crossing back. The flush of the
+search that an abort needs does not lengthen the reset. It delays only the next
+start-of-frame pair, which the writer accepts once the search has finished its block and
+flushed, at most 350 core cycles after the abort. While either
 reset is applied or its synchronizers have not yet released it, ``vid_*_ready`` stay low,
 and they rise only after the core side of each FIFO is out of reset. ``vm_ready``,
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while the core is in reset. A

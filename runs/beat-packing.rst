@@ -31,4 +31,33 @@ After the fix the mutant check passed with 9 survivors (run of commit b4f6be0)::
    survivor: ofm_flow_predictor.sv:387  phase_q stuck at 1 in the logic of dividend_q
    survivor: ofm_flow_predictor.sv:179  frame_start stuck at 1 in the logic of horizon_q
 
-The survivors and the tests written for them are listed in the testbench's README.
+Six of them are now caught by checks added to the bench from the specification, each seen
+failing with its mutant and passing without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Caught by
+   * - ``horizon_q`` loaded outside a frame start
+     - ``+test=misaligned``: calibration written while the second frame is searched
+   * - ``yaw_q[2]`` inverted
+     - ``+test=misaligned``: a yaw rate on a step of the yaw flow, seen in a log entry
+   * - lane 11 ``best_sad[0]`` stuck at 0
+     - ``+test=reset_video``: ``FLAT_SAD`` just below an odd best SAD of lane 11
+   * - ``lane_mask`` bit 0 stuck at 0
+     - ``+test=classes`` (new run)
+   * - divider ``phase_q`` stuck at 1
+     - ``+test=classes``: small focal length and height with a high speed
+   * - ``sof_taken_q[1] || sof_now[1]`` stuck at 1
+     - ``+test=back_to_back``: a live start of frame with no previous one
+
+Three stay, because no input at the ports can show them:
+
+* ``den_q`` loaded in every multiply state. The value loaded is the same in every state
+  before the division that reads it.
+* ``region1_q`` loaded on the inverse of ``result_valid``. The block's row and column are
+  already held for over 80 cycles when its result arrives, so the register takes the
+  same value a cycle earlier.
+* ``video_was_up_q`` stuck at 1. It only moves the end of the abort's flush to the end of
+  the video reset, and the interface bounds neither, so verdicts and counts are the same.
