@@ -69,6 +69,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/finish.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Over-repair hold by 0.1 ns for the SRAM inputs, whose hold time at the slow corner
 # is about 1 ns.
 export HOLD_SLACK_MARGIN = 0.1

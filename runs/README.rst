@@ -71,6 +71,16 @@ them.
      - 0
      - 720,389 before the tree
      - first-route
+   * - R6
+     - ba28b3c
+     - detailed route (stock tree, repair after the tree)
+     - met at global route
+     - 0 at global route
+     - 387 hold cells, 0 left
+     - 747 tracks on 292 edges
+     - 0
+     - 2,834,884 with macros, 56%
+     - first-route
    * - F1
      - trial synthesis
      - global route

@@ -1,5 +1,5 @@
-First route with the stock tree (R5)
-====================================
+First route with the stock tree (R5, R6)
+=========================================
 
 R5 took the placement of R4 through the flow's own clock tree, global and detailed
 routing, to see every class of problem before the planned clock trunk exists. The tree
@@ -43,3 +43,12 @@ over every register and macro clock pin of ``clk_core`` and ``clk_axi``, and fai
    clock_tree: clk_axi    260 pins, earliest 3.084 ns, latest 3.456 ns
    clock_tree: FAIL insertion delay 3.484 ns, limit 3.0 ns
    clock_tree: FAIL skew 1.122 ns over 7557 pins, limit 0.6 ns
+
+R6 adds the repair after the tree (flow/post_cts.tcl): it reads the constraints again
+with the tree built, so that the port budgets count from the mean clock arrival, then
+repairs and legalizes. Setup then meets at global route on wire estimates (WNS and TNS 0
+at the slow corner), hold repair inserts 387 cells and leaves no endpoint, global routing
+overflows 747 tracks on 292 gcell edges with no edge short of tracks, and detailed
+routing leaves no router violation. The tree is the same stock tree, so ``make
+clock-check`` still fails with 3.484 ns of insertion and 1.122 ns of skew. Setup on
+extracted parasitics, the fast corner and every sign-off check are not run yet.
