@@ -58,19 +58,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Place without the timing-driven pass. It removes every buffer first, the scan
 # enable tree built after the first placement included.
 export GPL_TIMING_DRIVEN = 0
-# Leave the ports unbuffered. Every input goes straight into a register and every
-# output comes straight from one, which the placement keeps beside its pin.
-export DONT_BUFFER_PORTS = 1
+# Buffer every port, so that the wire to the chip's driver or load ends on a buffer
+# beside the pin.
+export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/finish.tcl
 
 # Clock tree
+# The trunk script places the trunk and gives the tree builder the nets below its taps.
 # The cells' fanout limit of 8 binds the clock tree too.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leave scan_en free in the flow's constraints, so that repair also sees the shift paths.
+export SCAN_EN_FREE = 1
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 # Over-repair hold by 0.1 ns for the SRAM inputs, whose hold time at the slow corner
 # is about 1 ns.
 export HOLD_SLACK_MARGIN = 0.1

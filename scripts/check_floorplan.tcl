@@ -38,6 +38,30 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Net of a port on the design's side of its port buffer
+proc port_net {bterm} {
+  set net [$bterm getNet]
+  for {set step 0} {$step < 4} {incr step} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 1 && [[$iterm getMTerm] getName] eq "A"} {
+        set next [[$inst findITerm X] getNet]
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  return $net
+}
+
 # Read the design
 set results [setting RESULTS_DIR]
 set design [expr {[info exists ::env(FLOORPLAN_CHECK_INPUT)]
@@ -366,7 +390,7 @@ if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
     }
     set pins [expr {[$bterm getIoType] eq "INPUT" ? {D} : {Q Q_N}}]
     set registers {}
-    foreach iterm [[$bterm getNet] getITerms] {
+    foreach iterm [[port_net $bterm] getITerms] {
       if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] in $pins} {
         lappend registers [$iterm getInst]
       }
@@ -480,13 +504,13 @@ foreach {clocks name} {{clk_core clk_axi} core clk_video video} {
     dict set domain [sta::sta_to_db_inst $register] $name
   }
 }
-set scan_mode [[$block findBTerm scan_mode] getNet]
+set scan_mode [port_net [$block findBTerm scan_mode]]
 set on_chain [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
   set faults {}
   set flops {}
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set net [port_net [$block findBTerm "scan_in\[$chain\]"]]
+  set out [port_net [$block findBTerm "scan_out\[$chain\]"]]
   while {$net ne "NULL"} {
     set next {}
     set gates {}

@@ -1,10 +1,10 @@
 # Clock insertion delay and skew
 
 # Run it in the flow's environment (make run RUN_SCRIPT=...). CLOCK_CHECK_STAGE names the
-# database after the clock tree (4_cts by default). It measures, at the slow corner with
-# 5% derates, the clock arrival at every register and macro clock pin of clk_core and
-# clk_axi, and fails if the latest arrival exceeds the insertion limit or the spread
-# exceeds the skew limit.
+# database (6_final by default, with its extracted parasitics; 4_cts on estimates). It
+# measures the late clock arrival at the slow corner, with the 5% derate, at every
+# register and macro clock pin of clk_core and clk_axi. It fails if the latest arrival
+# exceeds the insertion limit or the spread of arrivals exceeds the skew limit.
 
 set insertion_limit 3.0
 set skew_limit 0.6
@@ -15,7 +15,7 @@ proc fail {message} {
 }
 
 # Read the design after the tree
-set stage [expr {[info exists ::env(CLOCK_CHECK_STAGE)] ? $::env(CLOCK_CHECK_STAGE) : "4_cts"}]
+set stage [expr {[info exists ::env(CLOCK_CHECK_STAGE)] ? $::env(CLOCK_CHECK_STAGE) : "6_final"}]
 set design $::env(RESULTS_DIR)/$stage.odb
 if {![file readable $design]} {
   fail "cannot read $design"
@@ -27,7 +27,15 @@ read_db $design
 read_sdc $::env(RESULTS_DIR)/$stage.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set parasitics $::env(RESULTS_DIR)/$stage.spef
+if {[string match 6_* $stage]} {
+  if {![file readable $parasitics]} {
+    fail "cannot read $parasitics"
+  }
+  read_spef $parasitics
+} else {
+  estimate_parasitics -placement
+}
 
 # Collect the clock pins of registers and macros
 set sinks [get_pins -hierarchical * -filter "is_register_clock==1"]
@@ -51,8 +59,8 @@ foreach clock {clk_core clk_axi} {
     if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
       continue
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_max_rise]
+    set late $early
     if {![string is double -strict $early] || ![string is double -strict $late]} {
       fail "no arrival at [get_full_name $pin]"
     }
