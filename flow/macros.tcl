@@ -15,7 +15,11 @@ set row_height 3.78
 set abut_x [expr {10 * $site_width}]
 set abut_y $row_height
 set channel_min 80.0
-set pin_channel 100.0
+# Banks 3 and 4 each share a pin channel with the bank that they face. At 100 um the
+# channel of bank 4 and bank 7 overflowed global routing at its west mouth, where the
+# read data of both banks turns west into the lanes, and at 150 um it still did.
+set pin_channel 150.0
+set east_pin_channel 200.0
 set pocket_min 200.0
 set southeast_pocket 220.0
 # Give the upper band a quarter of the height left between the rows, about 250 um.
@@ -131,7 +135,9 @@ if {$core_width - $row_s_east < $pocket_min} {
   fail "southeast pocket of [expr {$core_width - $row_s_east}] um"
 }
 
-# Rows B and C, with equal channels at the west end, between banks 6 and 7, and east
+# Rows B and C, with a channel at the west end and one twice as wide between banks 6 and 7
+# The east banks lie flush with the core's east edge. With three equal channels, the one
+# between banks 6 and 7 overflowed global routing, since most crossings of the rows use it.
 set row_bc_spare [expr {$core_width - 3 * $bank_width - $abut_x}]
 set row_bc_channel [snap_down [expr {$row_bc_spare / 3}] $site_width]
 if {$row_bc_channel < $channel_min} {
@@ -139,7 +145,7 @@ if {$row_bc_channel < $channel_min} {
 }
 set row_bc_x [list $row_bc_channel]
 lappend row_bc_x [snap_up [expr {[lindex $row_bc_x 0] + $bank_width + $abut_x}] $site_width]
-lappend row_bc_x [snap_up [expr {[lindex $row_bc_x 1] + $bank_width + $row_bc_channel}] $site_width]
+lappend row_bc_x [snap_down [expr {$core_width - $bank_width}] $site_width]
 foreach index {5 6 7} x $row_bc_x {
   place_memory [dict get $previous $index] $x $row_b_y R0
 }
@@ -149,11 +155,41 @@ foreach index {0 1 2} x $row_bc_x {
 
 # Banks 3 and 4 in the lane band, each facing a row across a pin channel
 set bank_3_y [snap_up [expr {$bank_height + $pin_channel}] $row_height]
-set bank_4_y [snap_down [expr {$row_b_y - $pin_channel - $bank_height}] $row_height]
+set bank_4_y [snap_down [expr {$row_b_y - $east_pin_channel - $bank_height}] $row_height]
 place_memory [dict get $previous 3] $southwest_pocket $bank_3_y R0
-place_memory [dict get $previous 4] [lindex $row_bc_x 2] $bank_4_y MX
+# Bank 4 keeps a channel to the east edge for the wires of the east pins.
+set bank_4_x [snap_down [expr {$core_width - $bank_width - $row_bc_channel}] $site_width]
+place_memory [dict get $previous 4] $bank_4_x $bank_4_y MX
 
 # Row D on the north edge, west part
 place_memory [dict get $live 3] [lindex $row_bc_x 0] $row_d_y R0
 set log_ram_y [snap_down [expr {$core_height - $log_height}] $row_height]
 place_memory $log_ram [lindex $row_bc_x 1] $log_ram_y R0
+
+# Close the slots between abutting banks to vertical wires
+# A slot of a few um between two banks holds a handful of Metal2 and Metal4 tracks,
+# which global routing counts as a way across the macro rows and then overfills.
+set slot_max 20.0
+set memories [lsort -real -index 1 [lmap inst [concat [dict values $previous] [dict values $live] [list $log_ram]] {
+  list $inst [expr {[[$inst getBBox] xMin] / double($dbu)}]
+}]]
+set slots 0
+foreach left $memories {
+  set left_box [[lindex $left 0] getBBox]
+  foreach right $memories {
+    set right_box [[lindex $right 0] getBBox]
+    set gap [expr {([$right_box xMin] - [$left_box xMax]) / double($dbu)}]
+    set y_low [expr {max([$left_box yMin], [$right_box yMin])}]
+    set y_high [expr {min([$left_box yMax], [$right_box yMax])}]
+    if {$gap <= 0 || $gap > $slot_max || $y_high <= $y_low} {
+      continue
+    }
+    foreach layer {Metal2 Metal4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$left_box xMax] $y_low [$right_box xMin] $y_high
+    }
+    incr slots
+  }
+}
+puts "macros: $slots slots between banks closed to Metal2 and Metal4"
+
