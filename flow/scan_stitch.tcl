@@ -43,11 +43,25 @@ proc is_tie {inst} {
 }
 
 # Remove a tie cell and its net once nothing else is on the net
+# Synthesis may have put a buffer between the tie and the port, so unloaded buffers go first.
 proc drop_unloaded_tie {net} {
-  set tie [driver $net]
-  if {[is_tie $tie] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $tie
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set cell [driver $net]
+    if {$cell eq "NULL"} {
+      return
+    }
+    if {[is_tie $cell]} {
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      return
+    }
+    set input [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
     odb::dbNet_destroy $net
+    set net $input
   }
 }
 
