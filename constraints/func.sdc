@@ -40,7 +40,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 }
 
 # Boundary drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The abstract views leave the driver out, since the chip's own driver replaces it and would otherwise add its
+# delay to every arc of the timing model.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
