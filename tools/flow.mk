@@ -93,8 +93,13 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
-cts route final: $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(FLOW_MAKE) $(subst final,finish,$@)
+cts route: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) $@
+
+$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) finish
+
+final: $(FLOW_RESULTS)/6_final.gds
 
 # Placed views
 # The database format is the router's own, so the placed design leaves it as DEF and Verilog.
@@ -145,3 +150,30 @@ $(REGRESS_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) FORCE
 
 .PHONY: regress
 regress: $(foreach run,$(REGRESS_RUNS),$(REGRESS_DIR)/$(run).log)
+
+# Hand-off views
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow fast typ
+
+$(VIEWS_DIR)/done: $(FLOW_RESULTS)/6_final.gds scripts/abstract_views.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/abstract_views.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+	  test -s $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+	touch $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/done
+
+# Power feed points for sign-off
+$(BUILD)/signoff_inputs/power_sources.toml: $(FLOW_RESULTS)/6_final.def scripts/power_sources.py
+	mkdir -p $(@D)
+	python3 scripts/power_sources.py $< $@
