@@ -1,5 +1,5 @@
 # Obelisk-OFM sign-off
-include = "signoff/obelisk_ofm.limits.toml"
+include = ["signoff/obelisk_ofm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -15,6 +15,21 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Inputs that the register map ignores
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[24]", "axi_wdata[25]",
+         "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+         "axi_wstrb[3]"]
+reason = "registers are whole 32-bit words, so the two byte-address bits are not decoded, and no register is wider than 24 bits, so the top data byte and its strobe are not stored"
+
+# Power
+# The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1 straps. The feed points
+# are generated from the routed DEF, and the committed copy must equal a fresh one.
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/signoff_inputs/power_sources.toml"
 
 # Memories
 [[macro]]
