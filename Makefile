@@ -11,6 +11,7 @@ SHELL := /bin/bash
 content_stamp = mkdir -p $(@D) && { $(1); } > $@.new && if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 include tools/flow.mk
+include tools/netlist_sim.mk
 
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
