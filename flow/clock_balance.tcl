@@ -63,7 +63,7 @@ proc add_pads {iterm count name} {
     set net_held [$net isDoNotTouch]
     $net setDoNotTouch 0
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_cell] "${name}_[incr ::pad_serial]"]
-    set padded [odb::dbNet_create $block [$pad getName]]
+    set padded [odb::dbNet_create $block "[$pad getName]_out"]
     $padded setSigType CLOCK
     $iterm disconnect
     [$pad findITerm A] connect $net

@@ -145,10 +145,10 @@ set upper_points [band_taps $upper_sinks $upper_taps]
 set early_point [lindex [band_taps $early_sinks 1] 0]
 set axi_point [lindex [band_taps [lsearch -all -inline -not -exact [$gated_clock getITerms] [$clock_gate findITerm GCLK]] 1] 0]
 
-# Create a buffer of the trunk at x, y, driven by the net from
+# Create a buffer of the trunk at x, y, driven by the net from, and its output net name
 proc add_buffer {master name from x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $from
