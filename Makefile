@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all signoff ci model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all signoff ci own-checks model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -24,9 +24,9 @@ all: signoff
 rtl-lint: $(LINT_CELLS)
 	$(RTL_LINT)
 
-# Testbench on the RTL
+# Testbench, coverage and mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Reference model self-tests and the stored cases against the model
 model-check:
@@ -45,8 +45,8 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
 placed-timing: $(FLOW_RESULTS)/3_place.odb scripts/placed_timing.tcl
 	$(PLACED_TIMING_RUN) | grep placed_timing:
 
-# Clock insertion delay and skew after the tree
-clock-check: scripts/clock_tree.tcl
+# Clock insertion delay and skew of the final layout
+clock-check: $(FLOW_RESULTS)/6_final.gds scripts/clock_tree.tcl
 	$(CLOCK_CHECK_RUN) | grep clock_tree:
 
 # Layout picture of the placed design
@@ -55,22 +55,39 @@ picture: $(PLACED_DEF) scripts/layout_picture.tcl
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Continuous integration, in order
-CI_STEPS := model-check rtl-lint bench synth place check-floorplan early eqcheck
+CI_STEPS := model-check rtl-lint bench synth place check-floorplan early eqcheck final clock-check \
+  scan-shift x-check netlist-faults
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+# The project's own checks of the final layout
+# These measure what sign-off does not: floorplan and scan targets, clock insertion delay and skew, the scan
+# shift through every chain and the control outputs after reset.
+OWN_CHECKS := check-floorplan clock-check scan-shift x-check netlist-faults
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: $(words $(OWN_CHECKS)) passed"
+
 # Every result from the committed files
+# The layout, the views and the feed points are built first. The own checks and sign-off both run, even
+# where the other fails, and the target fails if either does.
+SIGNOFF_CORES ?= 8
+
 signoff:
-	$(MAKE) rtl-lint
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) early
-	$(MAKE) eqcheck
-	$(MAKE) final
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) model-check rtl-lint synth place early eqcheck final views $(BUILD)/signoff_inputs/power_sources.toml
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(LINT_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(BUILD)/signoff
+	rm -rf $(LINT_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_inputs $(VIEWS_DIR) \
+	  $(NETLIST_SIM_DIR)
