@@ -40,12 +40,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Clock-domain crossings
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_video_n"]
-modes = ["shift"]
-reason = "scan mode bypasses the reset synchronizers and the tester holds both resets released during the shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_video_n"]
 modes = ["func"]
