@@ -82,6 +82,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Repair hold again on the extracted routed layout, with a margin for sign-off's minimum RC.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+export ROUTED_HOLD_MARGIN = 0.05
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -180,6 +180,7 @@ foreach chain [array names chains] {
 # Connect scan data along each chain
 set scan_mode [port_net scan_mode]
 set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach chain [lsort -integer [array names chains]] {
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $chains($chain) {
@@ -224,15 +225,23 @@ foreach chain [lsort -integer [array names chains]] {
       $out_bterm disconnect
       drop_unloaded_tie $out_net
     }
-    set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
-    $out_bterm connect $out_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode
-    [$gate findITerm X] connect $out_net
+    [$gate findITerm X] connect $gated
     lassign [centre [lindex $chains($chain) end]] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+
+    # Buffer the port again, since the port buffer went with the tie
+    set out_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $out_bterm connect $out_net
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $gated
+    [$port_buffer findITerm X] connect $out_net
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
   }
   puts "scan_stitch: chain $chain holds [llength $chains($chain)] flops"
 }
