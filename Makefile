@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all signoff ci own-checks model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all signoff signoff-run ci own-checks model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -49,14 +49,18 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb scripts/placed_timing.tcl
 clock-check: $(FLOW_RESULTS)/6_final.gds scripts/clock_tree.tcl
 	$(CLOCK_CHECK_RUN) | grep clock_tree:
 
-# Layout picture of the placed design
-picture: $(PLACED_DEF) scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=doc/figures/placed.png \
+# Layout picture of the final layout: macros, port pins and the clock trunk
+PICTURE_DEF := $(BUILD)/picture/$(DESIGN).def
+
+picture: $(FLOW_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_picture.tcl
+	mkdir -p $(dir $(PICTURE_DEF))
+	python3 scripts/picture_def.py $< $(PICTURE_DEF) --nets 'clk_trunk_*' 'clk_lane_*' 'clk_upper_*' 'clk_early_*' 'clk_axi_tap*'
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=doc/figures/layout.png \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Continuous integration, in order
 CI_STEPS := model-check rtl-lint bench synth place check-floorplan early eqcheck final clock-check \
-  scan-shift x-check netlist-faults
+  scan-shift x-check netlist-faults signoff-run
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -76,16 +80,20 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: $(words $(OWN_CHECKS)) passed"
 
+# The whole sign-off run on the final layout
+SIGNOFF_CORES ?= 8
+
+signoff-run: $(FLOW_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
 # Every result from the committed files
 # The layout, the views and the feed points are built first. The own checks and sign-off both run, even
 # where the other fails, and the target fails if either does.
-SIGNOFF_CORES ?= 8
-
 signoff:
 	$(MAKE) model-check rtl-lint synth place early eqcheck final views $(BUILD)/signoff_inputs/power_sources.toml
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) signoff-run || status=1; \
 	exit $$status
 
 clean:

@@ -9,6 +9,6 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(LAYOUT_DEF)
 
-# Draw the placement
+# Draw the layout
 save_image -width 640 $::env(LAYOUT_PNG)
 puts "layout_picture: wrote $::env(LAYOUT_PNG)"
