@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all signoff signoff-run ci own-checks model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all signoff signoff-run ci own-checks floorplan-faults model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -41,6 +41,22 @@ early: $(PLACED_DEF)
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
 	$(FLOORPLAN_CHECK_RUN)
 
+# The floorplan check on broken inputs
+# A synthesis report with 10% more cell area must fail the utilization check, and a DEF whose die is 200 um
+# narrower than its core must fail the outline check.
+FLOORPLAN_FAULTS := $(BUILD)/floorplan_faults
+
+floorplan-faults: $(PLACED_DEF) $(FLOORPLAN_CHECK)
+	rm -rf $(FLOORPLAN_FAULTS)
+	mkdir -p $(FLOORPLAN_FAULTS)
+	awk '$$1 == "stdcell_area_um2" {$$2 = $$2 * 1.1} {print}' $(SYNTH_DIR)/report.txt > $(FLOORPLAN_FAULTS)/report.txt
+	awk '/^DIEAREA/ {$$7 = $$7 - 200000} {print}' $(PLACED_DEF) > $(FLOORPLAN_FAULTS)/narrow.def
+	! SYNTH_REPORT=$(abspath $(FLOORPLAN_FAULTS))/report.txt $(FLOORPLAN_CHECK_RUN) > $(FLOORPLAN_FAULTS)/utilization.log 2>&1
+	grep 'check_floorplan: FAIL utilization: starting utilization' $(FLOORPLAN_FAULTS)/utilization.log
+	! FLOORPLAN_CHECK_INPUT=$(abspath $(FLOORPLAN_FAULTS))/narrow.def $(FLOORPLAN_CHECK_RUN) > $(FLOORPLAN_FAULTS)/outline.log 2>&1
+	grep 'check_floorplan: FAIL outline: core outside the die' $(FLOORPLAN_FAULTS)/outline.log
+	@echo "floorplan-faults: both broken inputs fail their check"
+
 # Setup slack of the detailed placement, before and after repair
 placed-timing: $(FLOW_RESULTS)/3_place.odb scripts/placed_timing.tcl
 	$(PLACED_TIMING_RUN) | grep placed_timing:
@@ -59,8 +75,8 @@ picture: $(FLOW_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_pictu
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Continuous integration, in order
-CI_STEPS := model-check rtl-lint bench synth place check-floorplan early eqcheck final clock-check \
-  scan-shift x-check netlist-faults signoff-run
+CI_STEPS := model-check rtl-lint bench synth place check-floorplan floorplan-faults early eqcheck final \
+  clock-check scan-shift x-check netlist-faults signoff-run
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -69,7 +85,7 @@ ci:
 # The project's own checks of the final layout
 # These measure what sign-off does not: floorplan and scan targets, clock insertion delay and skew, the scan
 # shift through every chain and the control outputs after reset.
-OWN_CHECKS := check-floorplan clock-check scan-shift x-check netlist-faults
+OWN_CHECKS := check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults
 
 own-checks:
 	@failed=""; \
