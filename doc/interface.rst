@@ -9,8 +9,8 @@ specification (Obelisk-OFM specification).
 Ports
 -----
 
-Every input goes straight into a register and every output comes straight from one. The
-exceptions are ``axi_rready`` and ``axi_bready``, which feed the next state of
+Every input goes through its port buffer straight into a register and every output comes
+straight from one through its port buffer. The exceptions are ``axi_rready`` and ``axi_bready``, which feed the next state of
 ``axi_rvalid`` and ``axi_bvalid`` directly, the reset pins, which reach only reset
 synchronizers, and ``scan_mode``, which is static.
 

@@ -399,9 +399,9 @@ cells, so (0.720 + 1.894) / 0.52 = 5.03 mm\ :sup:`2` and a core of 2,746.56 by
        southeast pocket of at least 200 um and a southwest pocket for the clock entry
    * - lane band
      - about 770 um
-     - ``u_prev_bank[3]`` upright at the west end, on a channel of at least 80 um above
-       row S, pins facing south; ``u_prev_bank[4]`` at the east end, on a channel of at
-       least 80 um below row B, pins facing north; lanes, window multiplexer, scheduler
+     - ``u_prev_bank[3]`` upright at the west end, on a 150 um channel above row S, pins
+       facing south; ``u_prev_bank[4]`` at the east end, 129 um from the east edge, on a
+       200 um channel below row B, pins facing north; lanes, window multiplexer, scheduler
        and merge in the middle; previous-bank writer in the northwest; voting and
        predictor in the east
    * - row B
@@ -419,16 +419,23 @@ cells, so (0.720 + 1.894) / 0.52 = 5.03 mm\ :sup:`2` and a core of 2,746.56 by
        pins and logic to the east
 
 All eight previous banks face the lane band, so the 192-bit window never crosses a macro
-row. Only the template words, the previous-frame writes and the log entries cross rows B
-and C, through an 80 um channel at the west end and an 80 um gap between two of their
-macros. No macro is turned, so every bank's Metal4 supply pins run north to south under
+row. Only the template words, the previous-frame writes, the log entries and the
+predictor's settings cross rows B and C, through a 129 um channel at the west end and a
+258 um gap between banks 6 and 7. The east banks of rows B and C end flush with the east
+edge, because with three equal channels of 129 um the gap between banks 6 and 7 overflowed
+global routing while the east channel carried little. The few um between two abutting
+banks are closed to Metal2 and Metal4, so that global routing does not count them as a way
+across the rows. The channel of ``u_prev_bank[4]`` holds the pins of two banks (4 and 7),
+whose read data turns west into the lanes at its mouth. It overflowed at 100 and 150 um and
+is 200 um. No macro is turned, so every bank's Metal4 supply pins run north to south under
 the Metal5 straps. The southeast pocket holds the vehicle-motion and fault registers,
 beside both the east pins of this revision and the south pins of the ECO revision, and the
 spare cells.
 
-Video pins are on the west edge, AXI pins on the north edge east of row D's macros, and
-the vehicle-motion and fault pins at the southern end of the east edge. Clock, reset and
-scan pins are at the southwest corner. Signals use Metal1 to Metal5. The grid uses Metal1
+Video pins, with ``clk_video`` and ``rst_video_n``, are on the west edge, AXI pins on the
+north edge east of row D's macros, and the vehicle-motion and fault pins at the southern
+end of the east edge. ``clk_core``, ``rst_core_n`` and the scan pins are at the southwest
+corner. Every port has a buffer beside its pin. Signals use Metal1 to Metal5. The grid uses Metal1
 rails and Metal5 and TopMetal1 straps, with Metal5 straps across every bank's Metal4
 supply pins, and its block pins are on TopMetal1. TopMetal2 belongs to the chip.
 
@@ -437,11 +444,21 @@ Clock tree
 
 The farthest sinks (row D, the AXI logic and ``u_prev_bank[4]``) lie about 4.5 mm of wire
 from the clock corner. The tree builder alone would put over 20 buffers in series there,
-about 3.6 ns, which misses the 3.0 ns insertion limit. A placed trunk of strong buffers,
-about 600 um apart on Metal4 and Metal5 under a wide-spacing rule, therefore runs from the
-southwest corner to taps at the lane band's centre and ends and at the upper band's ends,
-and the tree builder works only below the taps. The AXI clock gate sits at the tap beside
-the AXI logic.
+about 3.6 ns, which misses the 3.0 ns insertion limit. A placed trunk of strong buffers
+(``sg13g2_buf_16``, at most 600 um apart, with a rule of double width and spacing)
+therefore runs from the southwest corner up the west channel and east along the lane band
+and the upper band. Three taps hang on the lane band's spine and two on the upper band's,
+each at the median of an equal share of its band's registers, and every register goes to
+the nearest tap of its band. The AXI clock gate sits at the end of the upper spine, at the
+median of its registers. The tree builder works only below the taps and the gate. Each
+macro's clock pin has a buffer of its own beside the pin, fed from the trunk ahead of the
+nearest tap.
+
+The taps lie at different depths of the trunk, so after the tree is built the balance step
+puts buffers ahead of the earlier taps until the mean arrival at each tap's registers is
+within 40 ps of the latest tap's. It brings the macro clock pins and the early leaf to
+0.25 ns ahead of that time, which gives the SRAM read paths that much more time (review
+finding 8) and keeps the spread within the skew limit.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +488,9 @@ leaves about 1 ns of the 8.51 ns period after uncertainty, setup and derates. Th
 macros' input hold at the slow corner is about 1.0 ns on ``A_DIN`` and 0.9 ns on
 ``A_ADDR``. The macro clock pins are advanced against the registers that drive them,
 within the 0.6 ns skew limit, and hold-delay cells in the pin channels cover the rest.
-Hold is repaired at both the slow and the fast corner.
+Hold is repaired at both the slow and the fast corner with a margin of 0.1 ns after the
+clock tree, and again with a margin of 0.05 ns on the extracted routed layout, since the
+estimates before routing left SRAM address inputs short of hold at the fast corner.
 
 Verification
 ------------
@@ -506,3 +525,19 @@ runs are:
    * - AXI and samples
      - register access, response handshakes with ``rready`` and ``bready`` held high,
        rejected and stale samples
+
+After layout, the project's own checks cover what sign-off does not measure. The
+floorplan check holds the outline, the 52% starting utilization, the macro rows and
+channels, the pins and the scan chains to this page. The clock check measures the
+insertion delay and skew of the final layout. The scan shift simulation traces every
+chain in the final netlist and shifts a random pattern through it, and the four-state
+simulation of the final netlist finds every control output known after reset. Each of
+these is shown failing on broken inputs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b4f6be0, the last change to ``rtl/``, after the first full
+layout and sign-off pass called for no change in it. A later change to the RTL needs a
+reason from a report, a review or a failing test, and that reason is recorded in the
+design review.
