@@ -5,6 +5,9 @@ Each row is a run of the flow that decided something. The record named in the la
 column gives the failing paths or report lines, the diagnosis and the fix. Slack is at
 the slow corner (1.08 V, 125 C) with the locked uncertainty, 5% derates and scan flops,
 on wire estimates, so it is an estimate until the layout is routed and extracted. The
+sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
+both modes and every corner. ``signoff.csv`` holds the figures of S3, written by
+``signoff run --record``, which later runs are compared with. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -81,6 +84,56 @@ them.
      - 0
      - 2,834,884 with macros, 56%
      - first-route
+   * - R7
+     - b4f6be0
+     - final layout, trial builds of the trunk and channels
+     - 1.00 to 1.14 (flow's report)
+     - 0
+     - repaired at both corners
+     - 1,305 tracks down to 5
+     - 0
+     -
+     - clock-trunk
+   * - R8
+     - b4f6be0
+     - final layout with the routed repair (commit 280b698)
+     - 1.144 routed, extracted by the router
+     - 0
+     - 206 routed hold cells, 0.075 ns left
+     - 6 tracks on 6 edges
+     - 0
+     - 943,288
+     - clock-trunk, first-signoff
+   * - S1
+     - ba28b3c
+     - whole sign-off of R6's layout (commit 365c549)
+     - 1.003
+     - 0
+     - -2.431 (shift), -0.015 (func, fast)
+     -
+     - 0
+     - 940,474
+     - first-signoff
+   * - S2
+     - b4f6be0
+     - whole sign-off of the first trunk layout (commit 07c7971)
+     - 1.056
+     - 0
+     - -0.037 (fast)
+     -
+     - 0
+     - 937,099
+     - first-signoff
+   * - S3
+     - b4f6be0
+     - whole sign-off of R8, SIGNOFF PASS
+     - 1.076
+     - 0
+     - 0.017 (shift, fast)
+     - 6 tracks on 6 edges
+     - 0
+     - 943,288
+     - first-signoff
    * - F1
      - trial synthesis
      - global route

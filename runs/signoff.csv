@@ -1,0 +1,17 @@
+name,figure,value
+obelisk_ofm,bench_block_cycles,274
+obelisk_ofm,bench_steady_from_ns,422334
+obelisk_ofm,bench_steady_to_ns,7.82702e+06
+obelisk_ofm,cell_area_um2,943288
+obelisk_ofm,core_area_um2,5.02489e+06
+obelisk_ofm,die_area_um2,5.12452e+06
+obelisk_ofm,excepted_endpoints,248
+obelisk_ofm,exceptions,15
+obelisk_ofm,hold_slack_ns,0.017441
+obelisk_ofm,max_delays_ns,48.5106
+obelisk_ofm,period_ns,8.5106
+obelisk_ofm,power_mw,80.2389
+obelisk_ofm,setup_slack_ns,1.07607
+obelisk_ofm,synth_cells,42612
+obelisk_ofm,timed_endpoints,36908
+obelisk_ofm,wire_length_um,4.04016e+06
