@@ -38,7 +38,8 @@ First review
      - high
      - A placed trunk of strong buffers with taps in each band, the tree builder below
        the taps, and the AXI clock gate at its tap.
-     - First clock tree and the project's insertion and skew script (not built yet).
+     - Run R8: insertion 2.41 ns and skew 0.35 ns at the slow corner on the extracted
+       layout (``make clock-check``, runs record clock-trunk).
    * - Turned end banks leave 22.8 um gaps, close the west channel and split their Metal4
        supply pins along the grid.
      - medium
@@ -74,7 +75,9 @@ First review
      - medium
      - Macro clocks advanced within the skew limit, about 1,000 hold cells budgeted in the
        pin channels, hold repaired at both corners.
-     - Sign-off hold at both corners on the first routed layout (not built yet).
+     - Sign-off run S3: hold met in both modes at every corner. The first trunk layout
+       (S2) missed hold by 37 ps at seven SRAM address inputs at the fast corner, which
+       the repair on the extracted routed layout closed (runs record first-signoff).
 
 Second review
 -------------
@@ -128,7 +131,9 @@ Second review
      - medium
      - The vehicle-motion and fault registers get an early leaf, and the 55% budget is
        checked on the routed base before the clock is frozen.
-     - Routed base timing at 55% (not built yet).
+     - The early leaf is built (the seven registers of ``vm_ready``, ``flt_*`` and
+       ``sts_*``, 0.25 ns ahead of the other registers). The 55% budget belongs to the
+       ECO revision and is not checked yet.
 
 Found during implementation
 ---------------------------
@@ -158,7 +163,9 @@ Found during implementation
      - The upper band takes a quarter of the free height, about 255 um, and the lane band
        shrinks to about 770 um. At 255 um the same trial overflowed about 1,100 tracks over
        573 cells, mostly in the 4.8 um gaps between neighbouring banks.
-     - Global route of the first full pass (not built yet) and the floorplan check in CI.
+     - Run R7 closed the 5 um slots between banks to Metal2 and Metal4 and widened the
+       channels (runs record clock-trunk); run R8 overflows 6 tracks on 6 edges at global
+       route, with no router violation. The floorplan check runs in CI.
    * - The plan's stall holds every register from F1 to L3 from replicated stall registers.
        A DOUT register that takes its macro's output directly cannot hold, so a literal
        hold loses the word read just before the stall, and the hold costs about 6,000
