@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all signoff signoff-run ci own-checks floorplan-faults model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all signoff signoff-run ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -65,6 +65,20 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb scripts/placed_timing.tcl
 clock-check: $(FLOW_RESULTS)/6_final.gds scripts/clock_tree.tcl
 	$(CLOCK_CHECK_RUN) | grep clock_tree:
 
+# The ECO revision's port budgets on the base layout, and the same at 90%, which must fail
+PLATFORM_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+  $(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_BUDGETS_RUN = FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef \
+  SLOW_LIBS="$(PLATFORM_SLOW_LIB) $(SRAM_SLOW_LIBS)" sta -no_splash -exit scripts/eco_budgets.tcl
+
+eco-budgets: $(FLOW_RESULTS)/6_final.gds scripts/eco_budgets.tcl
+	mkdir -p $(BUILD)/eco_budgets
+	$(ECO_BUDGETS_RUN) > $(BUILD)/eco_budgets/base.log 2>&1 || { tail -3 $(BUILD)/eco_budgets/base.log; exit 1; }
+	grep eco_budgets: $(BUILD)/eco_budgets/base.log
+	! VM_PCT=90 FAULT_PCT=90 $(ECO_BUDGETS_RUN) > $(BUILD)/eco_budgets/tight.log 2>&1
+	grep 'eco_budgets: FAIL .* groups miss the ECO budgets' $(BUILD)/eco_budgets/tight.log
+
 # Layout picture of the final layout: macros, port pins and the clock trunk
 PICTURE_DEF := $(BUILD)/picture/$(DESIGN).def
 
@@ -76,7 +90,7 @@ picture: $(FLOW_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_pictu
 
 # Continuous integration, in order
 CI_STEPS := model-check rtl-lint bench synth place check-floorplan floorplan-faults early eqcheck final \
-  clock-check scan-shift x-check netlist-faults signoff-run
+  clock-check scan-shift x-check netlist-faults eco-budgets signoff-run
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -85,7 +99,7 @@ ci:
 # The project's own checks of the final layout
 # These measure what sign-off does not: floorplan and scan targets, clock insertion delay and skew, the scan
 # shift through every chain and the control outputs after reset.
-OWN_CHECKS := check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults
+OWN_CHECKS := check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults eco-budgets
 
 own-checks:
 	@failed=""; \

@@ -132,8 +132,10 @@ Second review
      - The vehicle-motion and fault registers get an early leaf, and the 55% budget is
        checked on the routed base before the clock is frozen.
      - The early leaf is built (the seven registers of ``vm_ready``, ``flt_*`` and
-       ``sts_*``, 0.25 ns ahead of the other registers). The 55% budget belongs to the
-       ECO revision and is not checked yet.
+       ``sts_*``, 0.25 ns ahead of the other registers). On run R8, with the base pins,
+       ``make eco-budgets`` leaves 2.77 ns of slack on ``vm_ready`` at 55%, 2.12 ns on the
+       vehicle-motion inputs at 55% and 2.87 ns on the fault and status outputs at 50%.
+       The ECO's pin move is not in these figures.
 
 Found during implementation
 ---------------------------
