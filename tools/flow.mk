@@ -125,8 +125,8 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(EQUIV_DIR) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
 	touch $@
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_DIR)/passed
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/passed
 
 # Longer regression in the four-state simulator
 # Runs that do not fit the sign-off bench's time: whole frames of every case and the stale-sample run.
