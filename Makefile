@@ -89,7 +89,7 @@ picture: $(FLOW_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_pictu
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Continuous integration, in order
-CI_STEPS := model-check rtl-lint bench synth place check-floorplan floorplan-faults early eqcheck final \
+CI_STEPS := model-check rtl-lint bench synth place check-floorplan floorplan-faults early equivalence final \
   clock-check scan-shift x-check netlist-faults eco-budgets signoff-run
 
 ci:
@@ -120,7 +120,7 @@ signoff-run: $(FLOW_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/power_sources.t
 # The layout, the views and the feed points are built first. The own checks and sign-off both run, even
 # where the other fails, and the target fails if either does.
 signoff:
-	$(MAKE) model-check rtl-lint synth place early eqcheck final views $(BUILD)/signoff_inputs/power_sources.toml
+	$(MAKE) model-check rtl-lint synth place early equivalence final views $(BUILD)/signoff_inputs/power_sources.toml
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-run || status=1; \
