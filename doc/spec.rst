@@ -84,8 +84,9 @@ the blocks whose motion disagrees, for the AXI4-Lite port.
      - two-flop synchronizer wrapper
      -
 
-``LANES`` sizes the design. 16 lanes are planned and 12 to 16 are accepted, but only 16
-lanes fit the 280-cycle block budget below.
+``LANES`` sizes the design. 16 lanes are planned and built, and they meet the 280-cycle
+block budget below. The requirements accept 12 to 16 lanes, and 12 lanes would use 75% of
+the row time.
 
 Pixels and line buffers
 -----------------------

@@ -33,13 +33,14 @@ constraints.
 Synthesized alone, a lane is about 930 cells (16 lanes about 14,800), the vote unit 3,800,
 the window fetch 3,400, the predictor 3,100 and the template 2,400.
 
-Without buffers and ties R4 holds 40,480 cells. A lane is about 930 cells, so even 12
-lanes would leave about 36,800, above the planned 32,000, and the count points below the
-accepted range. Only 16 lanes meet the 280-cycle block budget (the search schedule is two
-halves of 16 offsets, 256 cycles), and the RTL supports only ``LANES = 16``. The design
-therefore keeps 16 lanes and is about 27% over the planned cell count. The locked ceiling
-is 64,000.
+Without buffers and ties R4 holds 40,480 cells, 27% over the planned 32,000 (42,612 with
+them, 33% over). The requirements accept 12 to 16 lanes, and 12 lanes would use 75% of
+the row time. A 12-lane block would hold about 36,800 cells without buffers and ties. This
+is an estimate from the lane count alone (four lanes of about 930 cells fewer), since no
+12-lane netlist was synthesized. The design keeps 16 lanes, the planned count, which meets
+the specification's 280-cycle block budget (two halves of 16 offsets, 256 cycles of
+search). The locked ceiling is 64,000.
 
-R4 is larger than R1 because the data clock gates were replaced by enables (record
-beat-packing): IHP has no enable flip-flop, so each of about 2,100 registers gained a
-multiplexer, and synthesis added inverters around them.
+R4 is larger than R1 mainly because the 62 data clock gates were replaced by enables
+(record beat-packing). IHP has no enable flip-flop, so each of about 2,100 registers behind
+those gates gained a multiplexer, and synthesis added inverters around them.
