@@ -101,6 +101,36 @@ $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.
 
 final: $(FLOW_RESULTS)/6_final.gds
 
+# ECO revision
+# The ECO script starts from the base's routed database and writes the fill stage of the
+# flow's variant eco, whose final report and GDS steps then run as for the base. It is
+# redone when its own inputs or the base's routed layout change in content.
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
+ECO_INPUTS = eco/eco.tcl eco/pin_order.csv constraints/func.sdc constraints/eco/func.sdc tools/eco_repair.tcl \
+  $(FLOW_RESULTS)/6_final.def
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
+
+$(FLOW_WORK)/eco_inputs.sha256: $(FLOW_RESULTS)/6_final.def FORCE
+	@$(call content_stamp,sha256sum $(ECO_INPUTS) && $(PNR_EXE) --version)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_WORK)/eco_inputs.sha256
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco \
+	  $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)/eco
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco
+	$(ECO_MAKE) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(abspath constraints/eco/func.sdc) \
+	  ECO_PIN_ORDER=$(abspath eco/pin_order.csv) ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl)
+	grep -q '^eco: cells added' $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco/6_0_eco.log
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_MAKE) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
 # Placed views
 # The database format is the router's own, so the placed design leaves it as DEF and Verilog.
 PLACED_DIR := $(BUILD)/orfs/placed
@@ -175,5 +205,9 @@ views: $(VIEWS_DIR)/done
 
 # Power feed points for sign-off
 $(BUILD)/signoff_inputs/power_sources.toml: $(FLOW_RESULTS)/6_final.def scripts/power_sources.py
+	mkdir -p $(@D)
+	python3 scripts/power_sources.py $< $@
+
+$(BUILD)/signoff_inputs/eco/power_sources.toml: $(ECO_RESULTS)/6_final.def scripts/power_sources.py
 	mkdir -p $(@D)
 	python3 scripts/power_sources.py $< $@

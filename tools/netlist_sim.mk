@@ -52,6 +52,17 @@ scan-shift:
 x-check:
 	@netlist=$(FINAL_NETLIST); folder=$(NETLIST_SIM_DIR); $(X_CHECK_RUN)
 
+# The same two checks on the ECO revision's netlist
+ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
+
+.PHONY: scan-shift-eco x-check-eco
+
+scan-shift-eco:
+	@netlist=$(ECO_NETLIST); folder=$(NETLIST_SIM_DIR)/eco; $(SCAN_SHIFT_RUN)
+
+x-check-eco:
+	@netlist=$(ECO_NETLIST); folder=$(NETLIST_SIM_DIR)/eco; $(X_CHECK_RUN)
+
 # Both checks on broken copies of the netlist
 # Each copy must fail its check with the message that names its fault.
 netlist-faults:
