@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all signoff signoff-run ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all signoff signoff-run signoff-run-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -79,6 +79,35 @@ eco-budgets: $(FLOW_RESULTS)/6_final.gds scripts/eco_budgets.tcl
 	! VM_PCT=90 FAULT_PCT=90 $(ECO_BUDGETS_RUN) > $(BUILD)/eco_budgets/tight.log 2>&1
 	grep 'eco_budgets: FAIL .* groups miss the ECO budgets' $(BUILD)/eco_budgets/tight.log
 
+# The ECO's constraints against the base's
+# Both are written back by the timer with their values resolved. They must be equal but for the
+# vehicle-motion delays at 55% and the fault and status delays at 50% of the core period, and a
+# copy with the vehicle-motion delays at 45% must fail.
+ECO_SDC_DIR := $(BUILD)/eco_sdc
+SDC_WRITE = SLOW_LIBS="$(PLATFORM_SLOW_LIB) $(SRAM_SLOW_LIBS)" NETLIST=$(ECO_RESULTS)/6_final.v \
+  sta -no_splash -exit scripts/sdc_write.tcl
+
+eco-sdc-check: $(ECO_RESULTS)/6_final.v scripts/sdc_write.tcl scripts/eco_sdc_check.py
+	rm -rf $(ECO_SDC_DIR)
+	mkdir -p $(ECO_SDC_DIR)
+	for mode in func shift; do \
+	  SDC=constraints/$$mode.sdc OUT=$(ECO_SDC_DIR)/base_$$mode.sdc $(SDC_WRITE) || exit 1; \
+	  SDC=constraints/eco/$$mode.sdc OUT=$(ECO_SDC_DIR)/eco_$$mode.sdc $(SDC_WRITE) || exit 1; \
+	done
+	sed -e 's|^source .*|source $(abspath constraints/func.sdc)|' -e 's|0\.55 \*|0.45 *|' constraints/eco/func.sdc \
+	  > $(ECO_SDC_DIR)/tight_source.sdc
+	SDC=$(ECO_SDC_DIR)/tight_source.sdc OUT=$(ECO_SDC_DIR)/tight_func.sdc $(SDC_WRITE)
+	python3 scripts/eco_sdc_check.py --func $(ECO_SDC_DIR)/base_func.sdc $(ECO_SDC_DIR)/eco_func.sdc \
+	  --shift $(ECO_SDC_DIR)/base_shift.sdc $(ECO_SDC_DIR)/eco_shift.sdc
+	! python3 scripts/eco_sdc_check.py --func $(ECO_SDC_DIR)/base_func.sdc $(ECO_SDC_DIR)/tight_func.sdc \
+	  --shift $(ECO_SDC_DIR)/base_shift.sdc $(ECO_SDC_DIR)/eco_shift.sdc > $(ECO_SDC_DIR)/tight.log
+	grep 'eco_sdc_check: func: vm_data\[0\] input delay 3.8298 ns, not 4.6808 ns' $(ECO_SDC_DIR)/tight.log
+	@echo "eco-sdc-check: the copy at 45% fails"
+
+# Clock insertion delay and skew of the ECO layout
+clock-check-eco: $(ECO_RESULTS)/6_final.gds scripts/clock_tree.tcl
+	$(ECO_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl) RUN_LOG_NAME_STEM=clock_tree | grep clock_tree:
+
 # Layout picture of the final layout: macros, port pins and the clock trunk
 PICTURE_DEF := $(BUILD)/picture/$(DESIGN).def
 
@@ -86,6 +115,14 @@ picture: $(FLOW_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_pictu
 	mkdir -p $(dir $(PICTURE_DEF))
 	python3 scripts/picture_def.py $< $(PICTURE_DEF) --nets 'clk_trunk_*' 'clk_lane_*' 'clk_upper_*' 'clk_early_*' 'clk_axi_tap*'
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=doc/figures/layout.png \
+	  openroad -exit -no_splash scripts/layout_picture.tcl
+
+PICTURE_ECO_DEF := $(BUILD)/picture/$(DESIGN)_eco.def
+
+picture-eco: $(ECO_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_picture.tcl
+	mkdir -p $(dir $(PICTURE_ECO_DEF))
+	python3 scripts/picture_def.py $< $(PICTURE_ECO_DEF) --nets 'clk_trunk_*' 'clk_lane_*' 'clk_upper_*' 'clk_early_*' 'clk_axi_tap*' 'vm_valid' 'vm_ready' 'vm_data[[]*'
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_ECO_DEF) LAYOUT_PNG=doc/figures/layout_eco.png \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Continuous integration, in order
@@ -115,6 +152,11 @@ SIGNOFF_CORES ?= 8
 
 signoff-run: $(FLOW_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+SIGNOFF_ECO_CONFIG ?= signoff/obelisk_ofm_eco.toml
+
+signoff-run-eco: $(ECO_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/eco/power_sources.toml
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES)
 
 # Every result from the committed files
 # The layout, the views and the feed points are built first. The own checks and sign-off both run, even
