@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all signoff signoff-run signoff-run-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all paths paths-eco signoff signoff-run signoff-run-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -79,6 +79,42 @@ eco-budgets: $(FLOW_RESULTS)/6_final.gds scripts/eco_budgets.tcl
 	! VM_PCT=90 FAULT_PCT=90 $(ECO_BUDGETS_RUN) > $(BUILD)/eco_budgets/tight.log 2>&1
 	grep 'eco_budgets: FAIL .* groups miss the ECO budgets' $(BUILD)/eco_budgets/tight.log
 
+# Worst paths per group and interface, from sign-off's parasitics
+# Run a whole sign-off first, which writes the parasitics of each corner. paths-eco times the ECO
+# revision the same way, with its own netlist, parasitics and constraints.
+PATHS_DIR ?= $(BUILD)/paths
+PATHS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+PATHS_DEF ?= $(FLOW_RESULTS)/6_final.def
+PATHS_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+PATHS_SDC_DIR ?= constraints
+PATHS_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+PATHS_RUNS := func.slow_1p08V_125C shift.slow_1p08V_125C func.fast_1p32V_m40C shift.fast_1p32V_m40C
+
+# The kit has no fast SRAM view at -40 C, so the fast corner takes the one at -55 C.
+paths_sram_corner = $(if $(filter fast%,$(1)),fast_1p32V_m55C,$(1))
+paths_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,$(PATHS_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(call paths_sram_corner,$(1)).lib)
+
+# The ECO's reroute, from the east half of the south edge to the vehicle-motion port registers
+ECO_REGION := 1383 0 2766.72 210
+
+$(PATHS_DIR)/%.rpt: $(PATHS_NETLIST) $(PATHS_DEF) scripts/worst_paths.tcl
+	mkdir -p $(@D)
+	NETLIST=$(PATHS_NETLIST) SPEF=$(PATHS_PARASITICS)/$(lastword $(subst ., ,$*)).spef \
+	  LIBERTY="$(call paths_liberty,$(lastword $(subst ., ,$*)))" SDC=$(PATHS_SDC_DIR)/$(firstword $(subst ., ,$*)).sdc \
+	  CORNER=$(lastword $(subst ., ,$*)) REPORT=$@ DEF=$(PATHS_DEF) REGION="$(ECO_REGION)" \
+	  LEF="$(foreach macro,$(PATHS_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)" \
+	  sta -no_splash -exit scripts/worst_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 \
+	  || { grep 'worst_paths: FAIL' $(PATHS_DIR)/$*.log || tail -3 $(PATHS_DIR)/$*.log; exit 1; }
+
+paths: $(foreach run,$(PATHS_RUNS),$(PATHS_DIR)/$(run).rpt)
+	grep -h 'worst_paths: SUMMARY' $(foreach run,$(PATHS_RUNS),$(PATHS_DIR)/$(run).log)
+
+paths-eco:
+	$(MAKE) --no-print-directory paths PATHS_DIR=$(BUILD)/paths/eco PATHS_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  PATHS_DEF=$(ECO_RESULTS)/6_final.def PATHS_PARASITICS=$(BUILD)/signoff/$(DESIGN)_eco/parasitics \
+	  PATHS_SDC_DIR=constraints/eco
+
 # The ECO's constraints against the base's
 # Both are written back by the timer with their values resolved. They must be equal but for the
 # vehicle-motion delays at 55% and the fault and status delays at 50% of the core period, and a
@@ -127,7 +163,8 @@ picture-eco: $(ECO_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_pi
 
 # Continuous integration, in order
 CI_STEPS := model-check rtl-lint bench synth place check-floorplan floorplan-faults early equivalence final \
-  clock-check scan-shift x-check netlist-faults eco-budgets signoff-run
+  clock-check scan-shift x-check netlist-faults eco-budgets signoff-run \
+  eco eco-sdc-check clock-check-eco scan-shift-eco x-check-eco signoff-run-eco
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -136,7 +173,8 @@ ci:
 # The project's own checks of the final layout
 # These measure what sign-off does not: floorplan and scan targets, clock insertion delay and skew, the scan
 # shift through every chain and the control outputs after reset.
-OWN_CHECKS := check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults eco-budgets
+OWN_CHECKS := check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults eco-budgets \
+  eco-sdc-check clock-check-eco scan-shift-eco x-check-eco
 
 own-checks:
 	@failed=""; \
@@ -162,10 +200,12 @@ signoff-run-eco: $(ECO_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/eco/power_so
 # The layout, the views and the feed points are built first. The own checks and sign-off both run, even
 # where the other fails, and the target fails if either does.
 signoff:
-	$(MAKE) model-check rtl-lint synth place early equivalence final views $(BUILD)/signoff_inputs/power_sources.toml
+	$(MAKE) model-check rtl-lint synth place early equivalence final eco views \
+	  $(BUILD)/signoff_inputs/power_sources.toml $(BUILD)/signoff_inputs/eco/power_sources.toml
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-run || status=1; \
+	$(MAKE) signoff-run-eco || status=1; \
 	exit $$status
 
 clean:

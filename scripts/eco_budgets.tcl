@@ -24,9 +24,10 @@ foreach file [list $::env(FINAL_NETLIST) $::env(FINAL_SPEF)] {
 }
 read_verilog $::env(FINAL_NETLIST)
 link_design obelisk_ofm
+# Read the parasitics first, so that the port delays count from the extracted clock arrival.
+read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef $::env(FINAL_SPEF)
 
 # Tighten the port budgets to the ECO's
 set core_period [expr {[get_property [get_clocks clk_core] period]}]
