@@ -96,7 +96,7 @@ place: $(FLOW_RESULTS)/3_3_place_gp.odb
 cts route: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) $@
 
-$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_RESULTS)/3_3_place_gp.odb
+$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.odb &: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) finish
 
 final: $(FLOW_RESULTS)/6_final.gds
@@ -123,7 +123,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_WORK)/eco_inputs.sha256
 	grep -q '^eco: cells added' $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco/6_0_eco.log
 	test -s $@
 
-$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.odb &: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_MAKE) do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.gds
@@ -182,26 +182,7 @@ $(REGRESS_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) FORCE
 regress: $(foreach run,$(REGRESS_RUNS),$(REGRESS_DIR)/$(run).log)
 
 # Hand-off views
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow fast typ
-
-$(VIEWS_DIR)/done: $(FLOW_RESULTS)/6_final.gds scripts/abstract_views.tcl constraints/func.sdc constraints/shift.sdc
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/abstract_views.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
-	  test -s $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
-	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-	touch $@
-
-.PHONY: views
-views: $(VIEWS_DIR)/done
+include tools/views.mk
 
 # Power feed points for sign-off
 $(BUILD)/signoff_inputs/power_sources.toml: $(FLOW_RESULTS)/6_final.def scripts/power_sources.py

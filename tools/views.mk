@@ -1,0 +1,159 @@
+# Hand-off views, included by tools/flow.mk
+
+# Revisions
+# Each revision's views come from its own final layout and constraints. The ECO revision's layout lands in
+# the flow's eco results folder, and VIEW_RESULTS_eco and VIEW_CONSTRAINTS_eco can name other folders.
+VIEWS_DIR := $(BUILD)/views
+VIEW_REVISIONS := base eco
+VIEW_RESULTS_base ?= $(FLOW_RESULTS)
+VIEW_RESULTS_eco ?= $(ECO_RESULTS)
+VIEW_CONSTRAINTS_base ?= constraints
+VIEW_CONSTRAINTS_eco ?= constraints/eco
+VIEW_MODES := func shift
+VIEW_THREADS ?= 4
+
+# Corners
+# The kit's extraction rules are nominal only. The slow and fast corners take the capacitance 12% above and
+# below it, as sign-off extracts them.
+VIEW_CORNERS := slow typ fast
+VIEW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEW_TECH_LEF := $(VIEW_PLATFORM)/lef/sg13g2_tech.lef
+VIEW_RCX_RULES := $(VIEW_PLATFORM)/rcx_patterns.rules
+VIEW_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+VIEW_CORNER_slow := slow_1p08V_125C
+VIEW_CORNER_typ := typ_1p20V_25C
+VIEW_CORNER_fast := fast_1p32V_m40C
+VIEW_MACRO_CORNER_slow := slow_1p08V_125C
+VIEW_MACRO_CORNER_typ := typ_1p20V_25C
+VIEW_MACRO_CORNER_fast := fast_1p32V_m55C
+VIEW_CAPACITANCE_slow := 1.12
+VIEW_CAPACITANCE_typ := 1.0
+VIEW_CAPACITANCE_fast := 0.88
+view_libs = $(VIEW_PLATFORM)/lib/sg13g2_stdcell_$(VIEW_CORNER_$(1)).lib \
+  $(foreach macro,$(VIEW_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(VIEW_MACRO_CORNER_$(1)).lib)
+
+# Tools
+VIEW_PNR = $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_init -no_splash
+VIEW_STA = sta -threads $(VIEW_THREADS) -no_splash -exit
+
+# Margin of the timing models against the flat layout
+MODEL_MARGIN_NS ?= 0.030
+
+# Model comparison of revision $(1) at corner $(2), with the model $(3), logged to $(4)
+compare_models = VIEW_ROLE=model VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" VIEW_SDC=$(VIEW_WORK_$(1))/func_$(2).sdc \
+  VIEW_NETLIST=$(VIEW_$(1))/$(DESIGN).v VIEW_FLAT=$(VIEW_WORK_$(1))/flat_$(2).txt VIEW_MODEL=$(3) \
+  VIEW_MARGIN=$(MODEL_MARGIN_NS) $(VIEW_STA) scripts/compare_models.tcl > $(4) 2>&1
+
+# Rules of one revision
+# The layout session writes the abstract, both netlists and the parasitics. Each timing model and each
+# constraint view is then written in a session of its own, with one corner loaded.
+define VIEW_RULES
+VIEW_$(1) := $(VIEWS_DIR)/$(1)
+VIEW_WORK_$(1) := $(VIEWS_DIR)/$(1)/work
+VIEW_FILES_$(1) := $$(VIEW_$(1))/$(DESIGN).gds $$(VIEW_$(1))/$(DESIGN)_pins.csv \
+  $$(foreach corner,$(VIEW_CORNERS),$$(VIEW_$(1))/$(DESIGN)_$$(corner).lib) \
+  $$(foreach mode,$(VIEW_MODES),$$(VIEW_$(1))/$(DESIGN)_$$(mode).sdc)
+
+$$(VIEW_WORK_$(1))/layout.done: $$(VIEW_RESULTS_$(1))/6_final.odb scripts/abstract_views.tcl
+	mkdir -p $$(VIEW_WORK_$(1))
+	rm -f $$@
+	VIEW_STEP=layout VIEW_ODB=$$(VIEW_RESULTS_$(1))/6_final.odb VIEW_DIR=$$(VIEW_$(1)) VIEW_WORK=$$(VIEW_WORK_$(1)) \
+	  VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_RCX_RULES=$(VIEW_RCX_RULES) \
+	  VIEW_CAPACITANCE="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_CAPACITANCE_$(corner)))" \
+	  $(VIEW_PNR) scripts/abstract_views.tcl > $$(VIEW_WORK_$(1))/layout.log 2>&1 \
+	  || { tail -5 $$(VIEW_WORK_$(1))/layout.log; exit 1; }
+	grep abstract_views: $$(VIEW_WORK_$(1))/layout.log
+	touch $$@
+
+$$(VIEW_$(1))/$(DESIGN)_%.lib: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINTS_$(1))/func.sdc
+	VIEW_STEP=model VIEW_CORNER=$$* VIEW_LIBS="$$(call view_libs,$$*)" VIEW_ODB=$$(VIEW_RESULTS_$(1))/6_final.odb \
+	  VIEW_DIR=$$(VIEW_$(1)) VIEW_SDC=$$(VIEW_CONSTRAINTS_$(1))/func.sdc \
+	  $(VIEW_PNR) scripts/abstract_views.tcl > $$(VIEW_WORK_$(1))/model_$$*.log 2>&1 \
+	  || { tail -5 $$(VIEW_WORK_$(1))/model_$$*.log; exit 1; }
+	grep abstract_views: $$(VIEW_WORK_$(1))/model_$$*.log
+	test -s $$@
+
+$$(VIEW_$(1))/$(DESIGN)_%.sdc: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINTS_$(1))/%.sdc scripts/sdc_view.tcl
+	VIEW_MODE=$$* VIEW_REVISION=$(1) VIEW_CORNER=slow VIEW_LIBS="$$(call view_libs,slow)" \
+	  VIEW_NETLIST=$$(VIEW_$(1))/$(DESIGN).v VIEW_SPEF=$$(VIEW_$(1))/$(DESIGN)_slow.spef \
+	  VIEW_SDC=$$(VIEW_CONSTRAINTS_$(1))/$$*.sdc VIEW_OUT=$$@ \
+	  $(VIEW_STA) scripts/sdc_view.tcl > $$(VIEW_WORK_$(1))/sdc_$$*.log 2>&1 \
+	  || { tail -5 $$(VIEW_WORK_$(1))/sdc_$$*.log; exit 1; }
+	grep sdc_view: $$(VIEW_WORK_$(1))/sdc_$$*.log
+
+$$(VIEW_$(1))/$(DESIGN)_pins.csv: $$(VIEW_RESULTS_$(1))/6_final.def scripts/pin_order.py
+	mkdir -p $$(@D)
+	python3 scripts/pin_order.py $$< $$@
+
+$$(VIEW_$(1))/$(DESIGN).gds: $$(VIEW_RESULTS_$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: views-$(1)
+views-$(1): $$(VIEW_WORK_$(1))/layout.done $$(VIEW_FILES_$(1))
+	@echo "views-$(1): views in $$(VIEW_$(1))"
+	@ls -l $$(VIEW_$(1)) | awk 'NR > 1 && $$$$1 !~ /^d/ {print "  " $$$$9, $$$$5}'
+
+# Constraint views in a fresh session, and a copy that names a missing port, which must fail
+.PHONY: sdc-views-check-$(1)
+sdc-views-check-$(1): $$(foreach mode,$(VIEW_MODES),$$(VIEW_$(1))/$(DESIGN)_$$(mode).sdc)
+	for mode in $(VIEW_MODES); do \
+	  view=$$(VIEW_$(1))/$(DESIGN)_$$$$mode.sdc; \
+	  broken=$$(VIEW_WORK_$(1))/missing_port_$$$$mode.sdc; \
+	  { cat $$$$view; echo 'set_input_delay 1.0 -clock [get_clocks {clk_core}] [get_ports {vm_parity}]'; } > $$$$broken; \
+	  VIEW_SDC=$$$$view VIEW_LIBS="$$(call view_libs,slow)" VIEW_NETLIST=$$(VIEW_$(1))/$(DESIGN).v \
+	    $(VIEW_STA) scripts/sdc_view_check.tcl > $$(VIEW_WORK_$(1))/check_$$$$mode.log 2>&1 \
+	    || { cat $$(VIEW_WORK_$(1))/check_$$$$mode.log | grep -v '^$$$$' | tail -20; echo "sdc-views-check: FAIL $(1) $$$$mode view"; exit 1; }; \
+	  grep sdc_view_check: $$(VIEW_WORK_$(1))/check_$$$$mode.log; \
+	  if VIEW_SDC=$$$$broken VIEW_LIBS="$$(call view_libs,slow)" VIEW_NETLIST=$$(VIEW_$(1))/$(DESIGN).v \
+	    $(VIEW_STA) scripts/sdc_view_check.tcl > $$(VIEW_WORK_$(1))/check_broken_$$$$mode.log 2>&1; then \
+	    echo "sdc-views-check: FAIL $(1) $$$$mode copy with a missing port was read cleanly"; exit 1; \
+	  fi; \
+	  grep "port 'vm_parity' not found" $$(VIEW_WORK_$(1))/check_broken_$$$$mode.log; \
+	  grep sdc_view_check: $$(VIEW_WORK_$(1))/check_broken_$$$$mode.log; \
+	done
+	@echo "sdc-views-check: $(1) views read cleanly, and the copies with a missing port fail"
+
+# Timing models against the flat layout, setup at the slow corner and hold at the fast one
+# The fast corner's comparison takes a functional view resolved at the fast corner. A model whose
+# vm_ready arc is 100 ps slower must fail first. Both corners then run, and either one fails the target.
+.PRECIOUS: $$(VIEW_WORK_$(1))/func_%.sdc $$(VIEW_WORK_$(1))/flat_%.txt
+
+$$(VIEW_WORK_$(1))/func_%.sdc: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINTS_$(1))/func.sdc scripts/sdc_view.tcl
+	VIEW_MODE=func VIEW_REVISION=$(1) VIEW_CORNER=$$* VIEW_LIBS="$$(call view_libs,$$*)" \
+	  VIEW_NETLIST=$$(VIEW_$(1))/$(DESIGN).v VIEW_SPEF=$$(VIEW_$(1))/$(DESIGN)_$$*.spef \
+	  VIEW_SDC=$$(VIEW_CONSTRAINTS_$(1))/func.sdc VIEW_OUT=$$@ \
+	  $(VIEW_STA) scripts/sdc_view.tcl > $$(VIEW_WORK_$(1))/sdc_func_$$*.log 2>&1 \
+	  || { tail -5 $$(VIEW_WORK_$(1))/sdc_func_$$*.log; exit 1; }
+
+$$(VIEW_WORK_$(1))/flat_%.txt: $$(VIEW_WORK_$(1))/func_%.sdc scripts/compare_models.tcl
+	VIEW_ROLE=flat VIEW_CORNER=$$* VIEW_LIBS="$$(call view_libs,$$*)" VIEW_SDC=$$< \
+	  VIEW_NETLIST=$$(VIEW_$(1))/$(DESIGN).v VIEW_SPEF=$$(VIEW_$(1))/$(DESIGN)_$$*.spef VIEW_OUT=$$@ \
+	  $(VIEW_STA) scripts/compare_models.tcl > $$(VIEW_WORK_$(1))/flat_$$*.log 2>&1 \
+	  || { tail -5 $$(VIEW_WORK_$(1))/flat_$$*.log; exit 1; }
+	grep compare_models: $$(VIEW_WORK_$(1))/flat_$$*.log
+
+.PHONY: model-check-views-$(1)
+model-check-views-$(1): $$(foreach corner,slow fast,$$(VIEW_$(1))/$(DESIGN)_$$(corner).lib $$(VIEW_WORK_$(1))/flat_$$(corner).txt)
+	VIEW_ROLE=fault VIEW_MODEL=$$(VIEW_$(1))/$(DESIGN)_slow.lib VIEW_OUT=$$(VIEW_WORK_$(1))/slow_vm_ready_late.lib \
+	  VIEW_PIN=vm_ready VIEW_SHIFT_NS=0.100 tclsh scripts/compare_models.tcl
+	! $$(call compare_models,$(1),slow,$$(VIEW_WORK_$(1))/slow_vm_ready_late.lib,$$(VIEW_WORK_$(1))/models_broken.log)
+	grep 'compare_models: vm_ready .* MISS' $$(VIEW_WORK_$(1))/models_broken.log
+	grep 'compare_models: FAIL' $$(VIEW_WORK_$(1))/models_broken.log
+	status=0; \
+	$$(call compare_models,$(1),slow,$$(VIEW_$(1))/$(DESIGN)_slow.lib,$$(VIEW_WORK_$(1))/models_slow.log) || status=1; \
+	grep compare_models: $$(VIEW_WORK_$(1))/models_slow.log; \
+	$$(call compare_models,$(1),fast,$$(VIEW_$(1))/$(DESIGN)_fast.lib,$$(VIEW_WORK_$(1))/models_fast.log) || status=1; \
+	grep compare_models: $$(VIEW_WORK_$(1))/models_fast.log; \
+	if [ $$$$status != 0 ]; then echo "model-check-views: FAIL $(1)"; exit 1; fi
+	@echo "model-check-views: $(1) models within $(MODEL_MARGIN_NS) ns of the layout, and the broken model fails"
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call VIEW_RULES,$(revision))))
+
+.PHONY: views sdc-views-check model-check-views
+views: $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
+
+sdc-views-check: $(foreach revision,$(VIEW_REVISIONS),sdc-views-check-$(revision))
+
+model-check-views: $(foreach revision,$(VIEW_REVISIONS),model-check-views-$(revision))
