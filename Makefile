@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all paths paths-eco signoff signoff-run signoff-run-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all paths paths-eco signoff signoff-run signoff-run-eco signoff-runs eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -163,8 +163,8 @@ picture-eco: $(ECO_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_pi
 
 # Continuous integration, in order
 CI_STEPS := model-check rtl-lint bench synth place check-floorplan floorplan-faults early equivalence final \
-  clock-check scan-shift x-check netlist-faults eco-budgets signoff-run \
-  eco eco-sdc-check clock-check-eco scan-shift-eco x-check-eco signoff-run-eco
+  clock-check scan-shift x-check netlist-faults eco-budgets eco eco-sdc-check clock-check-eco scan-shift-eco \
+  x-check-eco signoff-runs
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -174,7 +174,7 @@ ci:
 # These measure what sign-off does not: floorplan and scan targets, clock insertion delay and skew, the scan
 # shift through every chain and the control outputs after reset.
 OWN_CHECKS := check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults eco-budgets \
-  eco-sdc-check clock-check-eco scan-shift-eco x-check-eco
+  eco-sdc-check clock-check-eco scan-shift-eco x-check-eco sdc-views-check model-check-views
 
 own-checks:
 	@failed=""; \
@@ -196,6 +196,11 @@ SIGNOFF_ECO_CONFIG ?= signoff/obelisk_ofm_eco.toml
 signoff-run-eco: $(ECO_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/eco/power_sources.toml
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES)
 
+# Both whole sign-off runs side by side
+# Most of a run is the single-threaded part of the rule decks, so two runs take little longer than one.
+signoff-runs:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-run signoff-run-eco SIGNOFF_CORES=7
+
 # Every result from the committed files
 # The layout, the views and the feed points are built first. The own checks and sign-off both run, even
 # where the other fails, and the target fails if either does.
@@ -204,8 +209,7 @@ signoff:
 	  $(BUILD)/signoff_inputs/power_sources.toml $(BUILD)/signoff_inputs/eco/power_sources.toml
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) signoff-run-eco || status=1; \
+	$(MAKE) signoff-runs || status=1; \
 	exit $$status
 
 clean:
