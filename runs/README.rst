@@ -6,8 +6,8 @@ column gives the failing paths or report lines, the diagnosis and the fix. Slack
 the slow corner (1.08 V, 125 C) with the locked uncertainty, 5% derates and scan flops,
 on wire estimates, so it is an estimate until the layout is routed and extracted. The
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
-both modes and every corner. ``signoff.csv`` holds the figures of S3, written by
-``signoff run --record``, which later runs are compared with. The
+both modes and every corner. ``signoff.csv`` holds the figures of S3 for the base and of S5 for
+the ECO revision, written by ``signoff run --record``, which later runs are compared with. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -134,6 +134,46 @@ them.
      - 0
      - 943,288
      - first-signoff
+   * - S4
+     - b4f6be0
+     - whole sign-off of R8 with the locked die-area goal, SIGNOFF PASS
+     - 1.076
+     - 0
+     - 0.017 (shift, fast)
+     - 6 tracks on 6 edges
+     - 0
+     - 943,288
+     - base-paths, eco
+   * - E1
+     - b4f6be0
+     - ECO trials on R8: pins moved, global route in four variants, one routed in detail
+     -
+     -
+     -
+     - 333 tracks on 118 edges, all with free tracks
+     - 0
+     -
+     - eco
+   * - E2
+     - b4f6be0
+     - ECO revision as committed (``make eco``)
+     - 1.145 routed, extracted by the router
+     - 0
+     - 0.073 routed, no repair needed
+     - 333 tracks on 118 edges, all with free tracks
+     - 0
+     - 943,468 (33 antenna diodes)
+     - eco
+   * - S5
+     - b4f6be0
+     - whole sign-off of E2, SIGNOFF PASS
+     - 1.077
+     - 0
+     - 0.017 (shift, fast)
+     -
+     - 0
+     - 943,468
+     - eco
    * - F1
      - trial synthesis
      - global route
