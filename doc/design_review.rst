@@ -5,8 +5,8 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Each finding below came
 with its failing case, and the plan was fixed before the RTL was written. The last column
-names the bench run (``+test=NAME``), assertion or layout run that shows the fix, and says
-so where that run does not exist yet.
+names the bench run (``+test=NAME``), assertion or layout run that shows the fix, or says
+that the case is open and why.
 
 First review
 ------------
@@ -135,7 +135,10 @@ Second review
        ``sts_*``, 0.25 ns ahead of the other registers). On run R8, with the base pins,
        ``make eco-budgets`` leaves 2.77 ns of slack on ``vm_ready`` at 55%, 2.12 ns on the
        vehicle-motion inputs at 55% and 2.87 ns on the fault and status outputs at 50%.
-       The ECO's pin move is not in these figures.
+       The ECO revision, with the pins moved and the clock tree frozen, passes its whole
+       sign-off run S5 at these budgets: ``vm_ready`` 1.841 ns, the inputs 1.631 ns,
+       the fault and status outputs 2.838 ns of setup slack at the slow corner (runs
+       record eco).
 
 Found during implementation
 ---------------------------
@@ -179,3 +182,28 @@ Found during implementation
        before.
      - The RTL's assertion that every candidate accumulates eight rows, in every run, and
        ``+test=workload`` (longest block 274 cycles).
+   * - The ECO puts 55 of the 66 vehicle-motion pins under the south banks, which block
+       Metal1 to Metal4, and no cell can be placed there. Each of those inputs carries up to
+       1.5 mm of wire, about 223 fF, before its port buffer, and a timing model lumps it.
+     - medium
+     - The nets run in the strip under the banks to the port buffers in the channel east
+       of the row. The integration notes give the model's pessimism and the way to time
+       those nets flat.
+     - Open: ``make model-check-views`` finds the ECO's slow model 56 ps pessimistic on
+       those inputs against a margin of 30 ps (runs record eco). A fix needs the pins
+       outside the banks' span or cells under them, which the controller's pin order and
+       the frozen floorplan rule out.
+   * - A port delay computed before the parasitics are read counts from an early mean
+       clock arrival. The shift-mode AXI input hold read 0.034 ns instead of sign-off's
+       0.017 ns.
+     - low
+     - The project's timing scripts read the parasitics before the constraints.
+     - ``make paths``, whose figures equal sign-off's (runs record base-paths).
+   * - Timed flat with the resolved SDC view, the AXI ports receive up to 185 ps of
+       reconvergence credit for the clock path that they share with the AXI clock gate,
+       which is optimistic.
+     - medium
+     - None in the view. The integration notes tell the chip team to turn the credit off
+       for the AXI ports or to use the timing model, and the model comparison turns it
+       off.
+     - Open: the SDC view itself keeps the credit.

@@ -1,15 +1,24 @@
 Obelisk-OFM integration notes
 =============================
 
-These notes are for the chip team that places ``obelisk_ofm``. They give the views that
-the block is handed over in, and what the chip must provide around it: supplies, clocks,
-resets, port timing and scan. The ports and registers are described in the interface
-description (Obelisk-OFM interface), and the function in the specification.
+These notes are for the chip team that places ``obelisk_ofm``. The block is handed over in
+two revisions with the same outline, logic, clock tree and supplies.
+
+* The ECO revision, ``obelisk_ofm_eco``, has the vehicle-motion bus on the east half of the
+  south edge, for the chip's revised floorplan. The chip takes this revision.
+* The base revision, ``obelisk_ofm``, has that bus at the southern end of the east edge. It
+  is the fallback while the revised floorplan awaits the approval of the vehicle-bus
+  controller's owner.
+
+The ports and registers are described in the interface description (Obelisk-OFM
+interface), and the function in the specification.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into ``build/views``.
+``make views`` writes the views of each revision into its own folder, ``build/views/base``
+and ``build/views/eco``. Every file is named after the design, ``obelisk_ofm``, in both
+folders, since both revisions are the same cell.
 
 .. list-table::
    :header-rows: 1
@@ -19,28 +28,290 @@ Views
    * - ``obelisk_ofm.gds``
      - layout with the SRAM macros merged in
    * - ``obelisk_ofm.lef``
-     - abstract with pins on Metal2 to Metal5 and the supply straps on TopMetal1
+     - abstract: signal pins at their shapes on Metal2 to Metal5, the supply straps as pins
+       on TopMetal1, and Metal1 to Metal5 blocked over the whole die
    * - ``obelisk_ofm_slow.lib``, ``obelisk_ofm_typ.lib``, ``obelisk_ofm_fast.lib``
      - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C, each
-       written in a session of its own with the clock tree propagated, the extracted
-       parasitics, no driver on the inputs and no source latency
-   * - ``obelisk_ofm.v``
-     - routed netlist, without supply pins
-   * - ``obelisk_ofm.spef``
-     - parasitics extracted at nominal RC
+       written in a session with only its own corner loaded, with the clock tree propagated,
+       the extracted parasitics and no driver on the inputs
+   * - ``obelisk_ofm.v``, ``obelisk_ofm_pg.v``
+     - routed netlist without fill cells, and with every cell and the supply connections
+   * - ``obelisk_ofm_slow.spef``, ``obelisk_ofm_typ.spef``, ``obelisk_ofm_fast.spef``
+     - parasitics extracted with the kit's rules, at nominal capacitance for the typical
+       corner and 12% above and below it for the slow and fast corners, as sign-off extracts
    * - ``obelisk_ofm_func.sdc``, ``obelisk_ofm_shift.sdc``
-     - the block's constraints of the functional and the scan shift mode
+     - the constraints of each mode, with every port delay resolved to a number
+   * - ``obelisk_ofm_pins.csv``
+     - every signal pin: name, direction, edge, layer, position along the edge and width
+
+The SDC views stand alone. The project's own constraints compute each port delay at run
+time from the mean clock arrival at the block's registers, which needs the routed block.
+The views were written from the timed routed session of each mode at the slow corner,
+and their header gives the mean arrivals that the delays count from (functional mode:
+``clk_core`` 2.351 ns, ``clk_axi`` 2.431 ns, ``clk_video`` 0.799 ns, in both revisions).
+``make sdc-views-check`` reads every view in a fresh timing session on the view netlist and
+Liberty, requires no warning, and requires a copy that names a missing port to fail.
 
 Outline and pins
 ----------------
 
-The die is 2,766.72 by 1,852.20 um and the core sits 10.08 um in from the west and east
-edges and 11.34 um in from the south and north edges. Signal pins are on Metal2 to Metal5:
-video, with ``clk_video`` and ``rst_video_n``, on the west edge, AXI4-Lite on the north
-edge east of the macros, vehicle motion, faults and status at the southern end of the east
-edge, and ``clk_core``, ``rst_core_n`` and the scan ports on the south edge at the
-southwest corner. ``clk_core`` enters 144 um from that corner, next to the chip's clock
-generator. The block uses no TopMetal2.
+The die is 2,766.72 by 1,852.20 um in both revisions, and the core sits 10.08 um in from
+the west and east edges and 11.34 um in from the south and north edges. Signal pins are on
+Metal2 to Metal5. Video, with ``clk_video`` and ``rst_video_n``, is on the west edge,
+AXI4-Lite on the north edge east of the macros, faults and status at the southern end of
+the east edge, and ``clk_core``, ``rst_core_n`` and the scan ports on the south edge at the
+southwest corner. ``clk_core`` enters 144 um from that corner. The block uses no TopMetal2.
+
+The revisions differ only in the 66 vehicle-motion pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Vehicle-motion pins
+   * - base
+     - east edge, y = 20 to 199 um, on Metal3 and Metal5
+   * - ECO
+     - south edge, x = 1,393.92 to 2,756.16 um at a pitch of 20.96 um, on Metal4, west to
+       east in the order of the table below
+
+Every other pin keeps its shape, layer and place, which the ECO's sign-off checks against
+the base.
+
+Vehicle-motion pin order
+------------------------
+
+The controller's new pin order was not available when the ECO was built. The ECO assumes
+this order, west to east: ``vm_valid``, ``vm_ready``, ``vm_data[0]`` to ``vm_data[63]``,
+spread across the east half of the south edge. The order is kept in one table,
+``eco/pin_order.csv``, with a row per port (port and layer), which the ECO script reads.
+It places the pins in that order at the middle of equal shares of the half edge, on the
+nearest Metal4 track, and fails if the table does not name each vehicle-motion port once.
+
+To take a new order from the controller's owner, edit the table alone and run
+``make eco`` and ``make signoff``. The ECO is rebuilt from the routed base, its nets are
+rerouted, and sign-off judges it again.
+
+55 of the 66 pins lie under the south macro row, whose banks block Metal1 to Metal4. Their
+nets run east in the 11.34 um strip between the die edge and the banks, on Metal3 and
+Metal5, to the channel east of the row, where the port buffers and capture registers sit.
+Each vehicle-motion input therefore carries up to 1.5 mm of wire, about 223 fF, before its
+port buffer. A driver weaker than ``sg13g2_buf_4`` was not timed.
+
+ECO cell counts
+---------------
+
+The ECO changed no cell of the base: sign-off's frozen check counts 0 cells added, moved,
+removed or resized and 66 nets rerouted (run S5). The router's antenna cure added 33 antenna
+diodes (``sg13g2_antennanp``) beside the vehicle-motion port buffers, which carry no logic
+and which sign-off's counts leave out. Counted as added cells, the ECO uses 33 of the 600
+allowed. The clock network is the base's, cell for cell and in connectivity, which the
+frozen check's clock-tree item confirms, and ``make clock-check-eco`` measures the same
+insertion delay and skew as on the base.
+
+Port timing
+-----------
+
+Each port's budget is a share of its clock's period, counted from the mean clock arrival
+at the block's registers. The ECO revision gives the chip more of the cycle on the
+vehicle-motion, fault and status ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block, base
+     - Budget outside the block, ECO
+   * - ``vm_*``
+     - ``clk_core``, 8.51 ns
+     - 45%
+     - 55% (4.68 ns)
+   * - ``flt_*``, ``sts_*``
+     - ``clk_core``
+     - 40%
+     - 50% (4.26 ns)
+   * - ``axi_*``
+     - AXI clock, 17.02 ns
+     - 45%
+     - 45%
+   * - ``vid_*``
+     - ``clk_video``, 13.47 ns
+     - 40%
+     - 40%
+   * - ``scan_*``
+     - ``clk_core`` (chain 7: ``clk_video``)
+     - 40%
+     - 40%
+
+In scan shift every port has 40% of the 40 ns shift period in both revisions.
+
+Every input enters through a buffer and every output leaves through one. Each input
+should be driven by a cell no weaker than ``sg13g2_buf_4``, and each output drives at most
+20 fF.
+
+Worst slack before and after the ECO
+------------------------------------
+
+Worst slack in ns of each interface, from ``make paths`` on the base (sign-off run S4)
+and ``make paths-eco`` on the ECO (sign-off run S5), each on the parasitics that its sign-off
+run extracted, with the revision's own constraints. Setup is at the slow corner and hold at
+the fast corner. Only the vehicle-motion, fault and status figures move. Their setup slack
+falls by 0.851 ns from the larger budgets alone, and the vehicle-motion inputs lose a
+further 0.45 ns and ``vm_ready`` 0.92 ns to the longer port nets. ``vm_ready`` leaves the block
+through an ``sg13g2_buf_1`` port buffer that now drives 1.4 mm of wire, which the repair left
+as it was, since the path keeps 1.84 ns. The longer nets raise the hold slack of the moved
+paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup func, base
+     - Setup func, ECO
+     - Setup shift, base
+     - Setup shift, ECO
+     - Hold func, base
+     - Hold func, ECO
+     - Hold shift, base
+     - Hold shift, ECO
+   * - vm inputs (``vm_valid``, ``vm_data``)
+     - 2.936
+     - 1.631
+     - 21.308
+     - 20.853
+     - 0.162
+     - 0.187
+     - 0.164
+     - 0.189
+   * - ``vm_ready``
+     - 3.609
+     - 1.841
+     - 21.987
+     - 21.070
+     - 0.244
+     - 0.495
+     - 0.242
+     - 0.493
+   * - faults and status (``flt_*``, ``sts_*``)
+     - 3.690
+     - 2.838
+     - 21.642
+     - 21.642
+     - 0.247
+     - 0.249
+     - 0.245
+     - 0.247
+   * - AXI4-Lite inputs
+     - 7.280
+     - 7.280
+     - 21.135
+     - 21.135
+     - 0.147
+     - 0.147
+     - 0.017
+     - 0.017
+   * - AXI4-Lite outputs
+     - 8.086
+     - 8.086
+     - 21.949
+     - 21.949
+     - 0.169
+     - 0.169
+     - 0.217
+     - 0.217
+   * - ``axi_phase``
+     - 2.883
+     - 2.883
+     - 21.260
+     - 21.260
+     - 0.433
+     - 0.433
+     - 0.431
+     - 0.431
+   * - video inputs
+     - 6.878
+     - 6.878
+     - 22.001
+     - 22.001
+     - 0.074
+     - 0.074
+     - 0.074
+     - 0.074
+   * - video outputs
+     - 6.744
+     - 6.744
+     - 21.868
+     - 21.868
+     - 0.247
+     - 0.247
+     - 0.247
+     - 0.247
+   * - scan inputs
+     - 3.169
+     - 3.169
+     - 21.115
+     - 21.115
+     - 0.060
+     - 0.060
+     - 0.062
+     - 0.062
+   * - scan outputs (shift only)
+     - no path
+     - no path
+     - 19.565
+     - 19.565
+     - no path
+     - no path
+     - 0.272
+     - 0.272
+
+Timing models
+-------------
+
+``make model-check-views`` times each interface through the model, read as a cell in a
+small wrapper with the SDC view's port delays and the ``sg13g2_buf_4`` boundary driver,
+and through the flat routed netlist with its parasitics. Setup is compared at the slow
+corner and hold at the fast corner, and the two must agree within 30 ps. A model whose
+``vm_ready`` arc is 100 ps late fails the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Slow corner, setup
+     - Fast corner, hold
+   * - base
+     - every interface within 10 ps
+     - every interface within 10 ps
+   * - ECO
+     - vehicle-motion inputs 56 ps below the flat figure (1.706 against 1.761 ns), a miss;
+       the other interfaces within 10 ps
+     - every interface within 10 ps
+
+The ECO's miss has one cause. A Liberty pin carries the whole 223 fF of its boundary net
+as one lumped capacitance, while the flat timer sees the chip's driver load a resistive
+wire, whose far part the resistance shields. With the boundary driver taken off both
+sides, the model and the flat layout agree within 1 ps. The model is therefore pessimistic
+on those inputs by up to 56 ps at the slow corner. For an exact figure, time those nets
+flat with the view netlist and SPEF.
+
+Keep the following in mind when you use the models.
+
+* The models give their delay arcs at nominal, and their setup and hold checks include the
+  block's 5% derates. Derate the model's arcs as you derate a cell's.
+* The models time the AXI ports against ``clk_core``. Declare the AXI clock (edges 1, 2
+  and 5 of ``clk_core``, with ``-add``) ahead of the block's ``clk_core`` pin. Declared on
+  the pin itself, it stops ``clk_core`` there.
+* Timed flat with the SDC view, the AXI ports receive up to 185 ps of reconvergence credit
+  at the slow corner for the shared path to the AXI clock gate, which is optimistic. The
+  model comparison turns the credit off. Turn it off for the AXI ports, or take the model.
+* The views count from the mean clock arrival, and the project's constraints from the
+  register nearest that mean. The two differ by a few percent of the insertion delay, so
+  port slacks in the views can differ from sign-off's by up to about 140 ps (``vm_ready``
+  at the slow corner: 3.494 ns in the view, 3.63 ns with the project's constraints).
+* The Liberty writer leaves out exceptions with ``-through`` or ``-to``, and the SDC views
+  carry no reasons for their exceptions. The project's constraints give them.
 
 Supplies
 --------
@@ -55,71 +326,51 @@ y = 45 + 180 k um and VSS at y = 135 + 180 k um, for k = 0 to 9, with a TopVia2 
 every crossing of a chip strap with a block strap of the same net. Sign-off's static IR
 analysis feeds the block at exactly these 450 crossings of each net and at nowhere else
 (the generated file ``signoff/power_sources.toml``, made by ``scripts/power_sources.py``
-from the routed DEF). A coarser chip grid raises the drop above the figure below.
+from the routed DEF of either revision, which give the same file). A coarser chip grid
+raises the drop above the figure below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Source
+     - Base (S4)
+     - ECO (S5)
    * - Power on the workload at 117.5 MHz, typical corner
      - 80.2 mW
-     - sign-off ``power``, run R8 (sign-off run S3)
-   * - Static IR drop, VDD and VSS
-     - 0.062% (0.75 mV) on VDD, 0.060% on VSS, limit 2%
-     - sign-off ``ir``, run R8 (sign-off run S3)
+     - 80.2 mW
+   * - Static IR drop, VDD and VSS, limit 2%
+     - 0.062% (0.75 mV) on VDD, 0.060% on VSS
+     - 0.062% (0.75 mV) on VDD, 0.060% on VSS
 
 Clocks and resets
 -----------------
 
 ``clk_core`` (117.5 MHz) and ``clk_video`` (74.25 MHz) are asynchronous to each other.
 The AXI clock is made inside the block by a clock gate that passes every second core
-pulse. The chip should balance its own clock tree against the block's insertion delay,
-which the timing models carry: 2.41 ns from ``clk_core`` to the registers and
-macros at the slow corner in run R8 (``make clock-check``).
+pulse. Balance the chip's clock tree against the block's insertion delay, which the
+timing models carry: 2.41 ns from ``clk_core`` to the registers and macros at the slow
+corner, with 0.35 ns of skew, in both revisions (``make clock-check`` on R8 and
+``make clock-check-eco`` on the ECO).
 
 Both resets may be asserted asynchronously for at least 170 ns. Their release is
 synchronized inside the block in each clock domain that they reset.
 
-Port timing
------------
-
-Each port's budget is a share of its clock's period, counted from the mean clock arrival
-at the block's registers. The constraints state them, and the timing models hold them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Budget inside the block
-   * - ``vm_*``
-     - ``clk_core``
-     - 45% of 8.51 ns, inputs and output
-   * - ``flt_*``, ``sts_*``
-     - ``clk_core``
-     - 40%
-   * - ``axi_*``
-     - AXI clock, 17.02 ns
-     - 45%
-   * - ``vid_*``
-     - ``clk_video``
-     - 40% of 13.47 ns
-   * - ``scan_*``
-     - ``clk_core`` (chain 7: ``clk_video``)
-     - 40%
-
-Every input enters through a buffer and every output leaves through one. Each input
-should be driven by a cell no weaker than ``sg13g2_buf_4``, and each output drives at most
-20 fF.
-
 Scan
 ----
 
-Every register is a scan flop on one of eight chains. Chains 0 to 6 shift on
-``clk_core`` and hold 1,074 or 1,075 flops each; chain 7 shifts on ``clk_video`` and holds
-664. For the shift, hold ``scan_mode`` and ``scan_en`` high and both resets released, and
-run both clocks at up to 25 MHz. ``scan_mode`` also opens the AXI clock gate on every core
-pulse and takes the reset synchronizers out of the reset path. In functional use both
-test inputs must be low, and the scan outputs are then held low.
+Every register is a scan flop on one of eight chains, the same in both revisions.
+Chains 0 to 6 shift on ``clk_core`` and hold 1,074 or 1,075 flops each; chain 7 shifts on
+``clk_video`` and holds 664. For the shift, hold ``scan_mode`` and ``scan_en`` high and both
+resets released, and run both clocks at up to 25 MHz. ``scan_mode`` also opens the AXI
+clock gate on every core pulse and takes the reset synchronizers out of the reset path. In
+functional use both test inputs must be low, and the scan outputs are then held low.
+``make scan-shift`` and ``make scan-shift-eco`` shift through every chain of each netlist.
+
+Left to the chip
+----------------
+
+Metal fill and the kit's density rules are left to the chip, and were not run on the
+block. The stricter antenna deck, which counts only drivers on the same level, was not
+run either. The models of the ECO revision are pessimistic on the vehicle-motion inputs
+by up to 56 ps at the slow corner, as above. The chip's router has not been tried on
+the abstract.

@@ -535,6 +535,28 @@ chain in the final netlist and shifts a random pattern through it, and the four-
 simulation of the final netlist finds every control output known after reset. Each of
 these is shown failing on broken inputs.
 
+ECO revision
+------------
+
+The ECO revision ``obelisk_ofm_eco`` serves the chip's revised floorplan, in which the
+vehicle-bus controller sits below the east half of the south edge. It is made by
+``eco/eco.tcl`` on the routed base database, so the base's RTL and scripts stay as they are
+and ``make`` rebuilds both. The script moves the 66 vehicle-motion pins to the east half of
+the south edge in the order of ``eco/pin_order.csv``, keeps every other pin, reroutes the
+moved nets incrementally, and repairs them by buffering and sizing only, on the extracted
+routed result. The clock tree is frozen: every clock net and its drivers are held, so no
+clock cell is added, moved or resized and no flop changes leaf. At most 600 cells may be
+added or moved. The result must stay equivalent to the frozen RTL.
+
+Its constraints in ``constraints/eco/`` read the base's and then give the vehicle-motion
+input and ``vm_ready`` 55% (4.68 ns) and the fault and status outputs 50% (4.26 ns) of the
+core period outside the block. The scan shift mode keeps the base's constraints.
+
+The ECO has its own checks: its constraints against the base's, the clock insertion delay
+and skew, the scan shift and the reset outputs of its netlist, and its own sign-off
+configuration, which holds the clock tree, logic, outline and every other pin to the base
+and bounds the cells added or moved.
+
 RTL freeze
 ----------
 
