@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all paths paths-eco signoff signoff-run signoff-run-eco signoff-runs eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -200,6 +200,16 @@ signoff-run-eco: $(ECO_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/eco/power_so
 # Most of a run is the single-threaded part of the rule decks, so two runs take little longer than one.
 signoff-runs:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-run signoff-run-eco SIGNOFF_CORES=7
+
+# Release runs of both revisions, after make signoff, with nothing open
+release-run:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES)
+
+release-run-eco:
+	signoff run $(SIGNOFF_ECO_CONFIG) --release -j $(SIGNOFF_CORES)
+
+release:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target release-run release-run-eco SIGNOFF_CORES=7
 
 # Every result from the committed files
 # The layout, the views and the feed points are built first. The own checks and sign-off both run, even
