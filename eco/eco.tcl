@@ -77,23 +77,73 @@ if {[lsort $ports] ne [lsort $vm_ports]} {
 # Start the incremental global route before any net changes
 global_route -start_incremental
 
-# Place the pins across the east half of the south edge
-# Each pin sits at the middle of its equal share of the half edge, on the nearest
-# vertical track, with the base's pin width and depth.
-set die [$block getDieArea]
-set west [expr {([$die xMin] + [$die xMax]) / 2}]
-set share [expr {double([$die xMax] - $west) / [llength $ports]}]
-set track_pitch [expr {round(0.48 * $dbu)}]
+# Find the southeast pocket
+# It runs along the south edge from the east end of the banks there to the core's east edge,
+# and holds the fence of the vehicle-motion port registers.
+set core [$block getCoreArea]
+set bank_east [$core xMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] <= [$core yMin]} {
+    set bank_east [expr {max($bank_east, [$box xMax])}]
+  }
+}
+set pin_clearance 20.0
+set pocket_west [expr {$bank_east + round($pin_clearance * $dbu)}]
+set pocket_east [expr {[$core xMax] - round($pin_clearance * $dbu)}]
+puts [format "eco: southeast pocket from x %.2f to %.2f um, banks end at %.2f um" \
+  [expr {$pocket_west / double($dbu)}] [expr {$pocket_east / double($dbu)}] [expr {$bank_east / double($dbu)}]]
+
+# Find the vertical tracks of each pin layer
+proc layer_tracks {block layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "eco: no layer $layer_name"
+  }
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "eco: no tracks on $layer_name"
+  }
+  return [lsort -integer -unique [$grid getGridX]]
+}
+
+# Place the pins over the pocket at a regular pitch
+# The pins are centered on the pocket, a fixed number of tracks apart, each on a track
+# of its own layer, with the base's pin width and depth.
+set layer_names [lsort -unique $layers]
+if {[llength $layer_names] != 1} {
+  error "eco: the pins must share one layer, not $layer_names"
+}
+set tracks [layer_tracks $block [lindex $layer_names 0]]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set pin_pitch_tracks 4
+set pin_pitch [expr {$pin_pitch_tracks * $track_pitch}]
+set span [expr {([llength $ports] - 1) * $pin_pitch}]
+if {$span > $pocket_east - $pocket_west} {
+  error [format "eco: %d pins at %.2f um need %.2f um, the pocket has %.2f um" [llength $ports] \
+    [expr {$pin_pitch / double($dbu)}] [expr {$span / double($dbu)}] \
+    [expr {($pocket_east - $pocket_west) / double($dbu)}]]
+}
+set center [expr {($pocket_west + $pocket_east - $span) / 2}]
+set first [lindex $tracks 0]
+set first [expr {$first + round(double($center - $first) / $track_pitch) * $track_pitch}]
+if {$first < $pocket_west} {
+  incr first $track_pitch
+}
 set moved_nets {}
 set index 0
 foreach port $ports layer $layers {
-  set center [expr {$west + ($index + 0.5) * $share}]
-  set x [expr {round($center / $track_pitch) * $track_pitch / double($dbu)}]
-  place_pin -pin_name $port -layer $layer -location [list $x 0.36] -pin_size {0.2 0.72}
+  set x [expr {$first + $index * $pin_pitch}]
+  if {[lsearch -sorted -integer $tracks $x] < 0 || $x > $pocket_east} {
+    error "eco: pin $port at $x is off its track or outside the pocket"
+  }
+  place_pin -pin_name $port -layer $layer -location [list [expr {$x / double($dbu)}] 0.36] -pin_size {0.2 0.72}
   lappend moved_nets [[$block findBTerm $port] getNet]
   incr index
 }
-puts "eco: [llength $ports] pins placed from x [format %.2f [expr {$west / double($dbu)}]] um"
+puts [format "eco: %d pins placed on %s from x %.2f to %.2f um at a pitch of %.2f um" [llength $ports] \
+  [lindex $layer_names 0] [expr {$first / double($dbu)}] [expr {($first + $span) / double($dbu)}] \
+  [expr {$pin_pitch / double($dbu)}]]
 
 # Remove the wires of the moved nets
 foreach net $moved_nets {

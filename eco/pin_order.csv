@@ -1,3 +1,10 @@
+# Vehicle-motion pin order of the ECO revision, west to east along the south edge
+#
+# eco/eco.tcl places these pins on the south edge over the southeast pocket, east of the banks there,
+# at a pitch of four Metal4 tracks (1.92 um), centred on the pocket. On the 2,766.72 x 1,852.20 um die
+# they run from x = 2,584.32 um (vm_valid) to x = 2,709.12 um (vm_data[63]), centres, at y = 0.
+# Release 1.0 spread them over x = 1,393.92 to 2,756.16 um at a pitch of 20.96 um.
+# A new order is a change of this table alone.
 port,layer
 vm_valid,Metal4
 vm_ready,Metal4

@@ -24,7 +24,7 @@ sdc = ["constraints/eco/shift.sdc"]
 start = "build/orfs/results/ihp-sg13g2/obelisk_ofm/base/6_final.def"
 keep = ["clock_tree", "logic", "outline", "pins"]
 except = ["vm_*"]
-reason = "the chip's revised floorplan moves the vehicle-bus controller, so the 66 vehicle-motion pins move to the east half of the south edge"
+reason = "the chip's revised floorplan moves the vehicle-bus controller, so the 66 vehicle-motion pins move to the south edge over the southeast pocket"
 
 # At most 600 cells added or moved
 [[goal]]
