@@ -72,14 +72,6 @@ proc measure {interfaces side} {
 
 set role $::env(VIEW_ROLE)
 
-# Compare without reconvergence credit
-# The view's port delays count from the ideal edge, so no port path shares a clock path with the outside
-# register. The timer still credits the AXI ports with the common path to the clock gate, which is source
-# latency of the divided clock there, and the model has no such path.
-proc without_reconvergence {} {
-  sta::set_crpr_enabled 0
-}
-
 # Make a broken model
 # Shift every delay table of one output's arcs, so that the model no longer matches the layout.
 if {$role eq "fault"} {
@@ -134,7 +126,6 @@ switch -- $role {
 
     # Free scan_en, as the models do
     unset_case_analysis [get_ports scan_en]
-    without_reconvergence
 
     set figures [measure $interfaces $side]
     set output [open $::env(VIEW_OUT) w]
@@ -199,7 +190,6 @@ switch -- $role {
       fail "the wrapper's constraints do not read cleanly: $message"
     }
     unset_case_analysis [get_ports scan_en]
-    without_reconvergence
 
     # Compare the model with the flat figures
     set figures [measure $interfaces $side]
