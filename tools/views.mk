@@ -44,6 +44,20 @@ compare_models = VIEW_ROLE=model VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(
   VIEW_NETLIST=$(VIEW_$(1))/$(DESIGN).v VIEW_FLAT=$(VIEW_WORK_$(1))/flat_$(2).txt VIEW_MODEL=$(3) \
   VIEW_MARGIN=$(MODEL_MARGIN_NS) $(VIEW_STA) scripts/compare_models.tcl > $(4) 2>&1
 
+# Constraint views timed flat against sign-off
+# The routed netlist is timed with the view and the delivered parasitics, with the timer's default settings, as
+# a chip-level run would. Every AXI port path that sign-off lists must come within the model margin of sign-off's
+# slack at the slow and fast corners. A copy whose AXI delays count from the AXI clock itself, as the views of
+# release 1.0 did, must fail. Run a whole sign-off of the revision first.
+VIEW_SIGNOFF_base := $(BUILD)/signoff/$(DESIGN)
+VIEW_SIGNOFF_eco := $(BUILD)/signoff/$(DESIGN)_eco
+VIEW_TIMING_PORTS := axi_*
+
+view_timing = VIEW_TOP=$(DESIGN) VIEW_PORTS='$(VIEW_TIMING_PORTS)' VIEW_MARGIN=$(MODEL_MARGIN_NS) \
+  SIGNOFF_PATHS=$(VIEW_SIGNOFF_$(1))/timing/func/$(VIEW_CORNER_$(2))/sta.tsv VIEW_LIBS="$(call view_libs,$(2))" \
+  VIEW_NETLIST=$(VIEW_$(1))/$(DESIGN).v VIEW_SPEF=$(VIEW_$(1))/$(DESIGN)_$(2).spef VIEW_SDC=$(3) \
+  $(VIEW_STA) scripts/sdc_view_timing.tcl > $(4) 2>&1
+
 # Rules of one revision
 # The layout session writes the abstract, both netlists and the parasitics. Each timing model and each
 # constraint view is then written in a session of its own, with one corner loaded.
@@ -133,6 +147,21 @@ $$(VIEW_WORK_$(1))/flat_%.txt: $$(VIEW_WORK_$(1))/func_%.sdc scripts/compare_mod
 	  || { tail -5 $$(VIEW_WORK_$(1))/flat_$$*.log; exit 1; }
 	grep compare_models: $$(VIEW_WORK_$(1))/flat_$$*.log
 
+.PHONY: sdc-views-timing-$(1)
+sdc-views-timing-$(1): $$(VIEW_$(1))/$(DESIGN)_func.sdc $$(VIEW_WORK_$(1))/func_fast.sdc scripts/sdc_view_timing.tcl
+	sed 's/-clock \[get_clocks {clk_axi_virtual}\]/-clock [get_clocks {clk_axi}] -source_latency_included/' \
+	  $$(VIEW_$(1))/$(DESIGN)_func.sdc > $$(VIEW_WORK_$(1))/func_axi_credit.sdc
+	! $$(call view_timing,$(1),slow,$$(VIEW_WORK_$(1))/func_axi_credit.sdc,$$(VIEW_WORK_$(1))/timing_credit.log)
+	grep 'sdc_view_timing: FAIL .* paths differ from sign-off' $$(VIEW_WORK_$(1))/timing_credit.log
+	grep 'sdc_view_timing: largest' $$(VIEW_WORK_$(1))/timing_credit.log
+	status=0; \
+	$$(call view_timing,$(1),slow,$$(VIEW_$(1))/$(DESIGN)_func.sdc,$$(VIEW_WORK_$(1))/timing_slow.log) || status=1; \
+	grep sdc_view_timing: $$(VIEW_WORK_$(1))/timing_slow.log | tail -4; \
+	$$(call view_timing,$(1),fast,$$(VIEW_WORK_$(1))/func_fast.sdc,$$(VIEW_WORK_$(1))/timing_fast.log) || status=1; \
+	grep sdc_view_timing: $$(VIEW_WORK_$(1))/timing_fast.log | tail -4; \
+	if [ $$$$status != 0 ]; then echo "sdc-views-timing: FAIL $(1)"; exit 1; fi
+	@echo "sdc-views-timing: $(1) AXI paths within $(MODEL_MARGIN_NS) ns of sign-off, and the copy with the credit fails"
+
 .PHONY: model-check-views-$(1)
 model-check-views-$(1): $$(foreach corner,slow fast,$$(VIEW_$(1))/$(DESIGN)_$$(corner).lib $$(VIEW_WORK_$(1))/flat_$$(corner).txt)
 	VIEW_ROLE=fault VIEW_MODEL=$$(VIEW_$(1))/$(DESIGN)_slow.lib VIEW_OUT=$$(VIEW_WORK_$(1))/slow_vm_ready_late.lib \
@@ -151,9 +180,11 @@ endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call VIEW_RULES,$(revision))))
 
-.PHONY: views sdc-views-check model-check-views
+.PHONY: views sdc-views-check sdc-views-timing model-check-views
 views: $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
 
 sdc-views-check: $(foreach revision,$(VIEW_REVISIONS),sdc-views-check-$(revision))
+
+sdc-views-timing: $(foreach revision,$(VIEW_REVISIONS),sdc-views-timing-$(revision))
 
 model-check-views: $(foreach revision,$(VIEW_REVISIONS),model-check-views-$(revision))
