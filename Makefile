@@ -162,19 +162,22 @@ picture-eco: $(ECO_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_pi
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Continuous integration, in order
-CI_STEPS := model-check rtl-lint bench synth place check-floorplan floorplan-faults early equivalence final \
-  clock-check scan-shift x-check netlist-faults eco-budgets eco eco-sdc-check clock-check-eco scan-shift-eco \
-  x-check-eco signoff-runs
+# The sign-off groups on the RTL, the flow through global placement, the floorplan and scan check and its broken
+# inputs, the early sign-off run on the placed design and the equivalence proof of the placed netlist. The final
+# layout, the ECO, the views and their checks run in make signoff.
+CI_STEPS := bench synth place check-floorplan floorplan-faults early equivalence
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# The project's own checks of the final layout
-# These measure what sign-off does not: floorplan and scan targets, clock insertion delay and skew, the scan
-# shift through every chain and the control outputs after reset.
-OWN_CHECKS := check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults eco-budgets \
-  eco-sdc-check clock-check-eco scan-shift-eco x-check-eco sdc-views-check model-check-views
+# The project's own checks
+# These measure what sign-off does not: the reference model, lint, floorplan and scan targets, clock insertion
+# delay and skew, the scan shift through every chain, the control outputs after reset, the ECO's constraints and
+# the hand-off views against the layout and sign-off.
+OWN_CHECKS := model-check rtl-lint check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults \
+  eco-budgets eco-sdc-check clock-check-eco scan-shift-eco x-check-eco sdc-views-check sdc-views-timing \
+  model-check-views
 
 own-checks:
 	@failed=""; \
@@ -212,14 +215,15 @@ release:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target release-run release-run-eco SIGNOFF_CORES=7
 
 # Every result from the committed files
-# The layout, the views and the feed points are built first. The own checks and sign-off both run, even
-# where the other fails, and the target fails if either does.
+# The layout of both revisions, the views and the feed points are built first. Both whole sign-off runs go next,
+# since the view timing check reads their figures, and the own checks last. Each part runs even where the
+# other fails, and the target fails if either does.
 signoff:
-	$(MAKE) model-check rtl-lint synth place early equivalence final eco views \
+	$(MAKE) synth place early equivalence final eco views \
 	  $(BUILD)/signoff_inputs/power_sources.toml $(BUILD)/signoff_inputs/eco/power_sources.toml
 	status=0; \
-	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 clean:
