@@ -136,8 +136,8 @@ Second review
        ``make eco-budgets`` leaves 2.77 ns of slack on ``vm_ready`` at 55%, 2.12 ns on the
        vehicle-motion inputs at 55% and 2.87 ns on the fault and status outputs at 50%.
        The ECO revision, with the pins moved and the clock tree frozen, passes its whole
-       sign-off run S5 at these budgets: ``vm_ready`` 1.841 ns, the inputs 1.631 ns,
-       the fault and status outputs 2.838 ns of setup slack at the slow corner (runs
+       sign-off run S6 at these budgets: ``vm_ready`` 2.613 ns, the inputs 2.006 ns,
+       the fault and status outputs 2.836 ns of setup slack at the slow corner (runs
        record eco).
 
 Found during implementation
@@ -186,13 +186,14 @@ Found during implementation
        Metal1 to Metal4, and no cell can be placed there. Each of those inputs carries up to
        1.5 mm of wire, about 223 fF, before its port buffer, and a timing model lumps it.
      - medium
-     - The nets run in the strip under the banks to the port buffers in the channel east
-       of the row. The integration notes give the model's pessimism and the way to time
-       those nets flat.
-     - Open: ``make model-check-views`` finds the ECO's slow model 56 ps pessimistic on
-       those inputs against a margin of 30 ps (runs record eco). A fix needs the pins
-       outside the banks' span or cells under them, which the controller's pin order and
-       the frozen floorplan rule out.
+     - The pins go over the southeast pocket that the floorplan keeps for them, east of
+       the banks, at a pitch of four Metal4 tracks (release 1.1). Release 1.0 left the
+       nets under the banks and gave no fix, on the reasoning that the controller's pin
+       order rules one out; that was wrong, since the requirements fix the half edge and
+       the order of the pins, not their pitch or span.
+     - Run E3 (nets at most 369 um, no global-route overflow, no antenna diode) and its
+       sign-off run S6. ``make model-check-views`` passes the ECO's models, the
+       vehicle-motion inputs within 1 ps at the slow corner (runs record eco).
    * - A port delay computed before the parasitics are read counts from an early mean
        clock arrival. The shift-mode AXI input hold read 0.034 ns instead of sign-off's
        0.017 ns.
@@ -203,7 +204,10 @@ Found during implementation
        reconvergence credit for the clock path that they share with the AXI clock gate,
        which is optimistic.
      - medium
-     - None in the view. The integration notes tell the chip team to turn the credit off
-       for the AXI ports or to use the timing model, and the model comparison turns it
-       off.
-     - Open: the SDC view itself keeps the credit.
+     - The views time the AXI ports against a virtual clock of the AXI clock's waveform,
+       which shares no path with the block, and shift each port delay so that the port's
+       worst slack equals that under the project's constraints.
+     - ``make sdc-views-timing``: with the credit left on, all 189 AXI paths that sign-off
+       lists agree with sign-off within 28 ps in both revisions at the slow and fast
+       corners, where the views of release 1.0 were up to 133 ps optimistic, and a copy
+       that counts from the AXI clock fails.

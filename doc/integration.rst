@@ -4,8 +4,9 @@ Obelisk-OFM integration notes
 These notes are for the chip team that places ``obelisk_ofm``. The block is handed over in
 two revisions with the same outline, logic, clock tree and supplies.
 
-* The ECO revision, ``obelisk_ofm_eco``, has the vehicle-motion bus on the east half of the
-  south edge, for the chip's revised floorplan. The chip takes this revision.
+* The ECO revision, ``obelisk_ofm_eco``, has the vehicle-motion bus on the south edge over
+  the block's southeast pocket, for the chip's revised floorplan. The chip takes this
+  revision.
 * The base revision, ``obelisk_ofm``, has that bus at the southern end of the east edge. It
   is the fallback while the revised floorplan awaits the approval of the vehicle-bus
   controller's owner.
@@ -45,12 +46,25 @@ folders, since both revisions are the same cell.
      - every signal pin: name, direction, edge, layer, position along the edge and width
 
 The SDC views stand alone. The project's own constraints compute each port delay at run
-time from the mean clock arrival at the block's registers, which needs the routed block.
-The views were written from the timed routed session of each mode at the slow corner,
-and their header gives the mean arrivals that the delays count from (functional mode:
-``clk_core`` 2.351 ns, ``clk_axi`` 2.431 ns, ``clk_video`` 0.799 ns, in both revisions).
+time against the register nearest the mean clock arrival, which needs the routed block.
+The views were written from the timed routed session of each mode at the slow corner.
+Each port delay counts from the mean arrival that the header gives (functional mode:
+``clk_core`` 2.351 ns, ``clk_axi`` 2.431 ns, ``clk_video`` 0.799 ns, in both revisions),
+and is then shifted so that the port's worst slack equals that under the project's
+constraints, timed with the delivered parasitics. The AXI ports count from a virtual
+clock, ``clk_axi_virtual``, with the AXI clock's period (17.02 ns) and waveform, whose edges
+lie at ``clk_core``. At the chip, give it the latency that ``clk_core`` has at the block's
+port. Since it has no path in the block, a flat run with the timer's default settings
+gives the AXI ports no reconvergence credit beyond what the block's sign-off gives.
+
 ``make sdc-views-check`` reads every view in a fresh timing session on the view netlist and
 Liberty, requires no warning, and requires a copy that names a missing port to fail.
+``make sdc-views-timing`` times the view netlist flat with the functional view and the
+delivered parasitics, credit left on, and compares every AXI path that sign-off lists with
+sign-off's slack. In both revisions all 189 paths agree within 28 ps at the slow corner
+and 26 ps at the fast corner (margin 30 ps), while the views of release 1.0 were off on all
+189, up to 133 ps optimistic. A copy that counts the AXI ports from the AXI clock itself
+must fail, and does, with up to 196 ps of credit.
 
 Outline and pins
 ----------------
@@ -72,8 +86,8 @@ The revisions differ only in the 66 vehicle-motion pins.
    * - base
      - east edge, y = 20 to 199 um, on Metal3 and Metal5
    * - ECO
-     - south edge, x = 1,393.92 to 2,756.16 um at a pitch of 20.96 um, on Metal4, west to
-       east in the order of the table below
+     - south edge, x = 2,584.32 to 2,709.12 um (centres) at a pitch of 1.92 um (four
+       Metal4 tracks), on Metal4, west to east in the order of the table below
 
 Every other pin keeps its shape, layer and place, which the ECO's sign-off checks against
 the base.
@@ -82,30 +96,36 @@ Vehicle-motion pin order
 ------------------------
 
 The controller's new pin order was not available when the ECO was built. The ECO assumes
-this order, west to east: ``vm_valid``, ``vm_ready``, ``vm_data[0]`` to ``vm_data[63]``,
-spread across the east half of the south edge. The order is kept in one table,
-``eco/pin_order.csv``, with a row per port (port and layer), which the ECO script reads.
-It places the pins in that order at the middle of equal shares of the half edge, on the
-nearest Metal4 track, and fails if the table does not name each vehicle-motion port once.
+this order, west to east: ``vm_valid``, ``vm_ready``, ``vm_data[0]`` to ``vm_data[63]``. The
+order is kept in one table, ``eco/pin_order.csv``, with a row per port (port and layer),
+which the ECO script reads. The script finds the pocket between the east end of the south
+banks (x = 2,536.96 um) and the core's east edge (x = 2,756.64 um), keeps 20 um clear of
+both, and centres the pins on it in the table's order, one every four Metal4 tracks. It
+fails if the pins would not fit or if the table does not name each vehicle-motion port
+once.
 
 To take a new order from the controller's owner, edit the table alone and run
 ``make eco`` and ``make signoff``. The ECO is rebuilt from the routed base, its nets are
 rerouted, and sign-off judges it again.
 
-55 of the 66 pins lie under the south macro row, whose banks block Metal1 to Metal4. Their
-nets run east in the 11.34 um strip between the die edge and the banks, on Metal3 and
-Metal5, to the channel east of the row, where the port buffers and capture registers sit.
-Each vehicle-motion input therefore carries up to 1.5 mm of wire, about 223 fF, before its
-port buffer. A driver weaker than ``sg13g2_buf_4`` was not timed.
+Each vehicle-motion net runs north from its pin to the port buffers and capture registers
+in the pocket, at most 369 um (``vm_ready``) and 222 um on average. A driver weaker than
+``sg13g2_buf_4`` was not timed.
+
+Release 1.1 differs from release 1.0 for the chip in these pins alone. In release 1.0 they
+were spread over x = 1,393.92 to 2,756.16 um at a pitch of 20.96 um, 55 of them under the
+south banks with up to 1.5 mm of wire inside the block. In release 1.1 the 66 pins take
+124.8 um of the south edge over the pocket, so the chip must bring the vehicle-motion bus
+to that span, at 1.92 um on Metal4. The outline, every other pin, the supplies and the
+clock tree are the same in both releases.
 
 ECO cell counts
 ---------------
 
 The ECO changed no cell of the base: sign-off's frozen check counts 0 cells added, moved,
-removed or resized and 66 nets rerouted (run S5). The router's antenna cure added 33 antenna
-diodes (``sg13g2_antennanp``) beside the vehicle-motion port buffers, which carry no logic
-and which sign-off's counts leave out. Counted as added cells, the ECO uses 33 of the 600
-allowed. The clock network is the base's, cell for cell and in connectivity, which the
+removed or resized and 66 nets rerouted (run S6), and the ECO script counts the same. The
+router cured the antenna ratio of 29 of the nets with layer jumpers and added no diode.
+The ECO uses none of the 600 cells allowed. The clock network is the base's, cell for cell and in connectivity, which the
 frozen check's clock-tree item confirms, and ``make clock-check-eco`` measures the same
 insertion delay and skew as on the base.
 
@@ -154,14 +174,11 @@ Worst slack before and after the ECO
 ------------------------------------
 
 Worst slack in ns of each interface, from ``make paths`` on the base (sign-off run S4)
-and ``make paths-eco`` on the ECO (sign-off run S5), each on the parasitics that its sign-off
+and ``make paths-eco`` on the ECO (sign-off run S6), each on the parasitics that its sign-off
 run extracted, with the revision's own constraints. Setup is at the slow corner and hold at
 the fast corner. Only the vehicle-motion, fault and status figures move. Their setup slack
 falls by 0.851 ns from the larger budgets alone, and the vehicle-motion inputs lose a
-further 0.45 ns and ``vm_ready`` 0.92 ns to the longer port nets. ``vm_ready`` leaves the block
-through an ``sg13g2_buf_1`` port buffer that now drives 1.4 mm of wire, which the repair left
-as it was, since the path keeps 1.84 ns. The longer nets raise the hold slack of the moved
-paths.
+further 0.08 ns and ``vm_ready`` 0.15 ns to the longer port nets.
 
 .. list-table::
    :header-rows: 1
@@ -177,31 +194,31 @@ paths.
      - Hold shift, ECO
    * - vm inputs (``vm_valid``, ``vm_data``)
      - 2.936
-     - 1.631
+     - 2.006
      - 21.308
-     - 20.853
+     - 21.229
      - 0.162
-     - 0.187
+     - 0.181
      - 0.164
-     - 0.189
+     - 0.183
    * - ``vm_ready``
      - 3.609
-     - 1.841
+     - 2.613
      - 21.987
-     - 21.070
+     - 21.842
      - 0.244
-     - 0.495
+     - 0.292
      - 0.242
-     - 0.493
+     - 0.290
    * - faults and status (``flt_*``, ``sts_*``)
      - 3.690
-     - 2.838
+     - 2.836
      - 21.642
-     - 21.642
+     - 21.639
      - 0.247
-     - 0.249
+     - 0.248
      - 0.245
-     - 0.247
+     - 0.246
    * - AXI4-Lite inputs
      - 7.280
      - 7.280
@@ -285,16 +302,12 @@ corner and hold at the fast corner, and the two must agree within 30 ps. A model
      - every interface within 10 ps
      - every interface within 10 ps
    * - ECO
-     - vehicle-motion inputs 56 ps below the flat figure (1.706 against 1.761 ns), a miss;
-       the other interfaces within 10 ps
+     - every interface within 10 ps
      - every interface within 10 ps
 
-The ECO's miss has one cause. A Liberty pin carries the whole 223 fF of its boundary net
-as one lumped capacitance, while the flat timer sees the chip's driver load a resistive
-wire, whose far part the resistance shields. With the boundary driver taken off both
-sides, the model and the flat layout agree within 1 ps. The model is therefore pessimistic
-on those inputs by up to 56 ps at the slow corner. For an exact figure, time those nets
-flat with the view netlist and SPEF.
+In release 1.0 the ECO's slow model read the vehicle-motion inputs 56 ps below the flat
+layout, since a Liberty pin lumps the whole boundary net, which was then up to 1.5 mm long.
+With the pins over the pocket the two agree within 1 ps.
 
 Keep the following in mind when you use the models.
 
@@ -303,13 +316,15 @@ Keep the following in mind when you use the models.
 * The models time the AXI ports against ``clk_core``. Declare the AXI clock (edges 1, 2
   and 5 of ``clk_core``, with ``-add``) ahead of the block's ``clk_core`` pin. Declared on
   the pin itself, it stops ``clk_core`` there.
-* Timed flat with the SDC view, the AXI ports receive up to 185 ps of reconvergence credit
-  at the slow corner for the shared path to the AXI clock gate, which is optimistic. The
-  model comparison turns the credit off. Turn it off for the AXI ports, or take the model.
-* The views count from the mean clock arrival, and the project's constraints from the
-  register nearest that mean. The two differ by a few percent of the insertion delay, so
-  port slacks in the views can differ from sign-off's by up to about 140 ps (``vm_ready``
-  at the slow corner: 3.494 ns in the view, 3.63 ns with the project's constraints).
+* The SDC views match each port's worst slack to the project's constraints at the corner
+  that they were written for, the slow one. Timed with sign-off's own parasitics instead
+  of the delivered ones, their fixed delays read up to 64 ps off, since the two extractions
+  give the clock tree slightly different latencies. Use the views with the delivered
+  parasitics.
+* Other paths of a port than its worst can differ from sign-off by the reconvergence credit
+  of their own registers. Over all ports of the base, 432 of the 437 paths that sign-off
+  lists agree within 30 ps at the slow corner; three scan-input paths and
+  ``flt_untextured`` (setup and hold) differ by 32 to 41 ps.
 * The Liberty writer leaves out exceptions with ``-through`` or ``-to``, and the SDC views
   carry no reasons for their exceptions. The project's constraints give them.
 
@@ -334,7 +349,7 @@ raises the drop above the figure below.
 
    * - Figure
      - Base (S4)
-     - ECO (S5)
+     - ECO (S6)
    * - Power on the workload at 117.5 MHz, typical corner
      - 80.2 mW
      - 80.2 mW
@@ -371,6 +386,4 @@ Left to the chip
 
 Metal fill and the kit's density rules are left to the chip, and were not run on the
 block. The stricter antenna deck, which counts only drivers on the same level, was not
-run either. The models of the ECO revision are pessimistic on the vehicle-motion inputs
-by up to 56 ps at the slow corner, as above. The chip's router has not been tried on
-the abstract.
+run either. The chip's router has not been tried on the abstract.

@@ -541,8 +541,9 @@ ECO revision
 The ECO revision ``obelisk_ofm_eco`` serves the chip's revised floorplan, in which the
 vehicle-bus controller sits below the east half of the south edge. It is made by
 ``eco/eco.tcl`` on the routed base database, so the base's RTL and scripts stay as they are
-and ``make`` rebuilds both. The script moves the 66 vehicle-motion pins to the east half of
-the south edge in the order of ``eco/pin_order.csv``, keeps every other pin, reroutes the
+and ``make`` rebuilds both. The script moves the 66 vehicle-motion pins to the south edge
+over the southeast pocket, east of the south banks and inside the east half of that edge, at
+a pitch of four Metal4 tracks in the order of ``eco/pin_order.csv``, keeps every other pin, reroutes the
 moved nets incrementally, and repairs them by buffering and sizing only, on the extracted
 routed result. The clock tree is frozen: every clock net and its drivers are held, so no
 clock cell is added, moved or resized and no flop changes leaf. At most 600 cells may be

@@ -6,8 +6,9 @@ column gives the failing paths or report lines, the diagnosis and the fix. Slack
 the slow corner (1.08 V, 125 C) with the locked uncertainty, 5% derates and scan flops,
 on wire estimates, so it is an estimate until the layout is routed and extracted. The
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
-both modes and every corner. ``signoff.csv`` holds the figures of S3 for the base and of S5 for
-the ECO revision, written by ``signoff run --record``, which later runs are compared with. The
+both modes and every corner. ``signoff.csv`` holds the figures of S3 for the base and those of
+the ECO revision from its release run of release 1.1, written by ``signoff run --record``,
+which later runs are compared with. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -173,6 +174,26 @@ them.
      -
      - 0
      - 943,468
+     - eco
+   * - E3
+     - b4f6be0
+     - ECO revision of release 1.1, pins over the southeast pocket (``make eco``)
+     - 1.144 routed, extracted by the router
+     - 0
+     - 0.073 routed, no repair needed
+     - none
+     - 0
+     - 943,288
+     - eco
+   * - S6
+     - b4f6be0
+     - whole sign-off of E3, SIGNOFF PASS
+     - 1.077
+     - 0
+     - 0.017 (shift, fast)
+     -
+     - 0
+     - 943,288
      - eco
    * - F1
      - trial synthesis
