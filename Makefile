@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -213,6 +213,11 @@ release-run-eco:
 
 release:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target release-run release-run-eco SIGNOFF_CORES=7
+
+# Record the ECO's figures in runs/signoff.csv
+# Sign-off records only in a run of its own. Run this before the release runs, which compare with it.
+record-eco:
+	signoff run $(SIGNOFF_ECO_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/record_eco
 
 # Every result from the committed files
 # The layout of both revisions, the views and the feed points are built first. Both whole sign-off runs go next,
