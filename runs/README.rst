@@ -7,8 +7,8 @@ the slow corner (1.08 V, 125 C) with the locked uncertainty, 5% derates and scan
 on wire estimates, so it is an estimate until the layout is routed and extracted. The
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of S3 for the base and those of
-the ECO revision from its release run of release 1.1, written by ``signoff run --record``,
-which later runs are compared with. The
+the ECO revision (E3) from the record run of release 1.1 (``make record-eco``), written by
+``signoff run --record``, which later runs are compared with. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
