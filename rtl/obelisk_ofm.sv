@@ -244,6 +244,7 @@ module obelisk_ofm #(
   ofm_video_fifo u_live_fifo (
     .video_clk   (clk_video),
     .video_rst_n (video_rst_n),
+    .test_mode   (scan_mode),
     .in_valid    (vid_live_valid),
     .in_data     ({vid_live_eol, vid_live_sof, vid_live_data}),
     .in_ready    (vid_live_ready),
@@ -257,6 +258,7 @@ module obelisk_ofm #(
   ofm_video_fifo u_prev_fifo (
     .video_clk   (clk_video),
     .video_rst_n (video_rst_n),
+    .test_mode   (scan_mode),
     .in_valid    (vid_prev_valid),
     .in_data     ({vid_prev_eol, vid_prev_sof, vid_prev_data}),
     .in_ready    (vid_prev_ready),
@@ -271,6 +273,7 @@ module obelisk_ofm #(
   ofm_line_writer u_line_writer (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .test_mode        (scan_mode),
     .video_up         (video_up),
     .head_valid       (head_valid),
     .head_data        (head_data),
@@ -300,6 +303,7 @@ module obelisk_ofm #(
   ofm_block_scheduler u_block_scheduler (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_mode           (scan_mode),
     .live_rows           (live_rows),
     .prev_rows           (prev_rows),
     .frame_paired        (frame_paired),
@@ -339,6 +343,7 @@ module obelisk_ofm #(
   ofm_template u_template (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .test_mode     (scan_mode),
     .load          (template_load),
     .load_ring     (template_ring),
     .load_column   (template_column),
@@ -362,6 +367,7 @@ module obelisk_ofm #(
   ofm_window_fetch u_window_fetch (
     .clk                    (clk_core),
     .rst_n                  (core_rst_n),
+    .test_mode              (scan_mode),
     .request_valid          (request_valid),
     .request_ring_row       (request_ring_row),
     .request_word           (request_word),
@@ -400,6 +406,7 @@ module obelisk_ofm #(
     ofm_sad_lane u_lane (
       .clk          (clk_core),
       .rst_n        (core_rst_n),
+      .test_mode    (scan_mode),
       .window       (group_window[88*(k/4) + 8*(k%4) +: 64]),
       .template_row (group_template[64*(k/4) +: 64]),
       .row_valid    (group_valid[k/4]),
@@ -421,6 +428,7 @@ module obelisk_ofm #(
   ofm_best_merge u_best_merge (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_mode         (scan_mode),
     .lanes_done        (lane_done[0]),
     .lane_best_sad     (lane_best_sad),
     .lane_best_dy      (lane_best_dy),
@@ -455,6 +463,7 @@ module obelisk_ofm #(
   ofm_flow_predictor u_flow_predictor (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .test_mode        (scan_mode),
     .sample_valid     (vm_valid_q && vm_ready_seen_q),
     .sample_data      (vm_data_q),
     .cal_focal        (cal_focal),
@@ -489,6 +498,7 @@ module obelisk_ofm #(
   ofm_vote u_vote (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_mode         (scan_mode),
     .tex_min           (tex_min),
     .flat_sad          (flat_sad),
     .frozen_sad        (frozen_sad),
@@ -532,6 +542,7 @@ module obelisk_ofm #(
   ofm_outlier_log u_outlier_log (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .test_mode    (scan_mode),
     .write_valid  (log_write),
     .write_entry  (log_entry),
     .verdict      (verdict),

@@ -2,6 +2,7 @@
 module ofm_best_merge (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         lanes_done,
   input  logic [223:0] lane_best_sad,
   input  logic [63:0]  lane_best_dy,
@@ -33,6 +34,7 @@ module ofm_best_merge (
   logic       pair_last_q;
   entry_t     total_q;
   logic       total_valid_q;
+  logic       total_clk;
 
   // Merge two sets; a tie of SADs goes to the smaller dx
   function automatic entry_t merge(entry_t a, entry_t b);
@@ -89,10 +91,15 @@ module ofm_best_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid_q)
-      total_q <= pair_first_q ? pair_q : merge(total_q, pair_q);
-  end
+  ofm_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (pair_valid_q),
+    .test_enable (test_mode),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk)
+    total_q <= pair_first_q ? pair_q : merge(total_q, pair_q);
 
   assign result_valid = total_valid_q;
   assign result_best_sad = total_q.best;

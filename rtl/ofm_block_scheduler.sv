@@ -2,6 +2,7 @@
 module ofm_block_scheduler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Line writer
   input  logic [3:0]  live_rows,
@@ -101,6 +102,14 @@ module ofm_block_scheduler (
   logic        live_ready;
   logic        prev_ready;
   logic        next_available;
+  logic        next_row_clk;
+  logic        block_clk;
+  logic        pair_count_clk;
+  logic        abort_count_clk;
+  logic        frame_number_clk;
+  logic        longest_clk;
+  logic        last_longest_clk;
+  logic        measured_clk;
   logic        buffer_free;
   logic        halted;
   logic        load_go;
@@ -138,31 +147,18 @@ module ofm_block_scheduler (
   // Next block and its template
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_row_q <= 6'd0;
       next_column_q <= 7'd0;
-      next_count_q <= 4'd0;
-      next_ring_q <= 2'd0;
       next_buffer_q <= 1'b0;
       next_loading_q <= 1'b0;
       next_loaded_q <= 1'b0;
     end else if (flush_q) begin
-      next_row_q <= 6'd0;
       next_column_q <= 7'd0;
-      next_count_q <= 4'd0;
-      next_ring_q <= 2'd0;
       next_loading_q <= 1'b0;
       next_loaded_q <= 1'b0;
     end else if (start_go) begin
       next_buffer_q <= !next_buffer_q;
       next_loaded_q <= 1'b0;
-      if (next_column_q != LAST_COLUMN) begin
-        next_column_q <= next_column_q + 7'd1;
-      end else begin
-        next_column_q <= 7'd0;
-        next_row_q <= next_last_row ? 6'd0 : next_row_q + 6'd1;
-        next_count_q <= next_count_q + 4'd1;
-        next_ring_q <= next_ring_q == 2'd2 ? 2'd0 : next_ring_q + 2'd1;
-      end
+      next_column_q <= next_column_q != LAST_COLUMN ? next_column_q + 7'd1 : 7'd0;
     end else if (load_go) begin
       next_loading_q <= 1'b1;
     end else if (template_done) begin
@@ -171,28 +167,66 @@ module ofm_block_scheduler (
     end
   end
 
+  // Step the next block row after the last column
+  ofm_clock_gate u_next_row_gate (
+    .clk         (clk),
+    .enable      (flush_q || (start_go && next_column_q == LAST_COLUMN) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (next_row_clk)
+  );
+
+  always_ff @(posedge next_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_row_q <= 6'd0;
+      next_count_q <= 4'd0;
+      next_ring_q <= 2'd0;
+    end else if (flush_q) begin
+      next_row_q <= 6'd0;
+      next_count_q <= 4'd0;
+      next_ring_q <= 2'd0;
+    end else begin
+      next_row_q <= next_last_row ? 6'd0 : next_row_q + 6'd1;
+      next_count_q <= next_count_q + 4'd1;
+      next_ring_q <= next_ring_q == 2'd2 ? 2'd0 : next_ring_q + 2'd1;
+    end
+  end
+
   assign template_load = load_go;
   assign template_ring = next_ring_q;
   assign template_column = next_column_q;
   assign template_buffer = next_buffer_q;
 
-  // Candidate sequence: two halves of 16 offsets of 8 rows
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take the block at its start
+  ofm_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (start_go || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q <= 1'b0;
       row_q <= 6'd0;
       column_q <= 7'd0;
       slot_q <= 2'd0;
       buffer_q <= 1'b0;
+    end else begin
+      row_q <= next_row_q;
+      column_q <= next_column_q;
+      slot_q <= next_count_q[1:0];
+      buffer_q <= next_buffer_q;
+    end
+  end
+
+  // Candidate sequence: two halves of 16 offsets of 8 rows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
       half_q <= 1'b0;
       dy_q <= 4'd0;
       pass_row_q <= 3'd0;
     end else if (start_go) begin
       active_q <= 1'b1;
-      row_q <= next_row_q;
-      column_q <= next_column_q;
-      slot_q <= next_count_q[1:0];
-      buffer_q <= next_buffer_q;
       half_q <= 1'b0;
       dy_q <= 4'd0;
       pass_row_q <= 3'd0;
@@ -268,33 +302,68 @@ module ofm_block_scheduler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_open_q <= 2'd0;
-      pair_count_q <= 16'd0;
-      frame_number_q <= 16'd0;
-      abort_count_q <= 16'd0;
       processing_q <= 1'b0;
       frame_start_q <= 1'b0;
       block_start_q <= 1'b0;
     end else begin
       frame_start_q <= start_go && next_first_of_frame;
       block_start_q <= start_go;
-      if (frame_paired)
-        pair_count_q <= pair_count_q + 16'd1;
-      if (abort_request && !aborting_q && (frames_open_q != 2'd0 || abort_in_frame))
-        abort_count_q <= abort_count_q + 16'd1;
       if (flush_q) begin
         frames_open_q <= 2'd0;
-        frame_number_q <= pair_count_q;
         processing_q <= 1'b0;
       end else begin
         frames_open_q <= frames_open_q + {1'b0, frame_paired} - {1'b0, verdict};
-        if (verdict)
-          frame_number_q <= frame_number_q + 16'd1;
         if (start_go && next_first_of_frame)
           processing_q <= 1'b1;
         else if (verdict)
           processing_q <= 1'b0;
       end
     end
+  end
+
+  // Count frame pairs, aborts and frame numbers, each behind its own gate
+  ofm_clock_gate u_pair_count_gate (
+    .clk         (clk),
+    .enable      (frame_paired || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (pair_count_clk)
+  );
+
+  always_ff @(posedge pair_count_clk or negedge rst_n) begin
+    if (!rst_n)
+      pair_count_q <= 16'd0;
+    else
+      pair_count_q <= pair_count_q + 16'd1;
+  end
+
+  ofm_clock_gate u_abort_count_gate (
+    .clk         (clk),
+    .enable      ((abort_request && !aborting_q && (frames_open_q != 2'd0 || abort_in_frame)) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (abort_count_clk)
+  );
+
+  always_ff @(posedge abort_count_clk or negedge rst_n) begin
+    if (!rst_n)
+      abort_count_q <= 16'd0;
+    else
+      abort_count_q <= abort_count_q + 16'd1;
+  end
+
+  ofm_clock_gate u_frame_number_gate (
+    .clk         (clk),
+    .enable      (flush_q || verdict || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (frame_number_clk)
+  );
+
+  always_ff @(posedge frame_number_clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_number_q <= 16'd0;
+    else if (flush_q)
+      frame_number_q <= pair_count_q;
+    else
+      frame_number_q <= frame_number_q + 16'd1;
   end
 
   assign frame_start = frame_start_q;
@@ -314,8 +383,6 @@ module ofm_block_scheduler (
     if (!rst_n) begin
       timing_q <= 1'b0;
       block_timer_q <= 16'd0;
-      frame_longest_q <= 16'd0;
-      last_longest_q <= 16'd0;
     end else begin
       if (flush_q) begin
         timing_q <= 1'b0;
@@ -327,15 +394,38 @@ module ofm_block_scheduler (
       end else if (timing_q) begin
         block_timer_q <= timer_next;
       end
-      if (flush_q)
-        frame_longest_q <= 16'd0;
-      else if (verdict)
-        frame_longest_q <= 16'd0;
-      else if (measure_q && measured_q > frame_longest_q)
-        frame_longest_q <= measured_q;
-      if (verdict)
-        last_longest_q <= frame_longest_q;
     end
+  end
+
+  // Keep the longest block time of the frame, and of the last frame from its verdict on
+  ofm_clock_gate u_longest_gate (
+    .clk         (clk),
+    .enable      (flush_q || verdict || (measure_q && measured_q > frame_longest_q) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (longest_clk)
+  );
+
+  always_ff @(posedge longest_clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_longest_q <= 16'd0;
+    else if (flush_q || verdict)
+      frame_longest_q <= 16'd0;
+    else
+      frame_longest_q <= measured_q;
+  end
+
+  ofm_clock_gate u_last_longest_gate (
+    .clk         (clk),
+    .enable      (verdict || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (last_longest_clk)
+  );
+
+  always_ff @(posedge last_longest_clk or negedge rst_n) begin
+    if (!rst_n)
+      last_longest_q <= 16'd0;
+    else
+      last_longest_q <= frame_longest_q;
   end
 
   // Compare a block time in the cycle after it ends
@@ -346,10 +436,15 @@ module ofm_block_scheduler (
       measure_q <= measure;
   end
 
-  always_ff @(posedge clk) begin
-    if (measure)
-      measured_q <= measured;
-  end
+  ofm_clock_gate u_measured_gate (
+    .clk         (clk),
+    .enable      (measure),
+    .test_enable (test_mode),
+    .gated_clk   (measured_clk)
+  );
+
+  always_ff @(posedge measured_clk)
+    measured_q <= measured;
 
   assign block_cycles = {frame_longest_q, last_longest_q};
 

@@ -2,6 +2,7 @@
 module ofm_flow_predictor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Vehicle samples taken at the port
   input  logic        sample_valid,
@@ -131,6 +132,14 @@ module ofm_flow_predictor (
   logic [12:0] dx_high;
   logic [12:0] dy_low;
   logic [12:0] dy_high;
+  logic        sample_clk;
+  logic        rejected_clk;
+  logic        calibration_clk;
+  logic        pending_clk;
+  logic        engine_clk;
+  logic        den_clk;
+  logic        divider_clk;
+  logic        flow_clk;
 
   // Check a sample: check byte, valid bits, reserved bits and a new sequence
   always_comb begin
@@ -144,25 +153,49 @@ module ofm_flow_predictor (
 
   assign age_next = &age_q ? age_q : age_q + 4'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take a good sample
+  ofm_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      ((sample_valid && good) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       received_q <= 1'b0;
       sequence_q <= 16'd0;
-      rejected_q <= 8'd0;
-      age_q <= 4'd0;
-      rejected_event_q <= 1'b0;
       pending_speed_q <= 16'd0;
       pending_yaw_q <= 16'd0;
     end else begin
+      received_q <= 1'b1;
+      sequence_q <= sample_data[47:32];
+      pending_speed_q <= sample_data[15:0];
+      pending_yaw_q <= sample_data[31:16];
+    end
+  end
+
+  // Count rejected samples, up to 255
+  ofm_clock_gate u_rejected_gate (
+    .clk         (clk),
+    .enable      ((sample_valid && !good && !(&rejected_q)) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (rejected_clk)
+  );
+
+  always_ff @(posedge rejected_clk or negedge rst_n) begin
+    if (!rst_n)
+      rejected_q <= 8'd0;
+    else
+      rejected_q <= rejected_q + 8'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_q <= 4'd0;
+      rejected_event_q <= 1'b0;
+    end else begin
       rejected_event_q <= sample_valid && !good;
-      if (sample_valid && good) begin
-        received_q <= 1'b1;
-        sequence_q <= sample_data[47:32];
-        pending_speed_q <= sample_data[15:0];
-        pending_yaw_q <= sample_data[31:16];
-      end
-      if (sample_valid && !good && !(&rejected_q))
-        rejected_q <= rejected_q + 8'd1;
       if (sample_valid && good)
         age_q <= 4'd0;
       else if (frame_start)
@@ -175,17 +208,22 @@ module ofm_flow_predictor (
   assign sample_rejected = rejected_event_q;
 
   // Latch the sample and the calibration when a frame's processing starts
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      focal_q <= cal_focal;
-      height_q <= cal_height;
-      horizon_q <= cal_horizon;
-      center_q <= cal_center;
-      dt_q <= cal_dt;
-      margin_q <= flow_margin;
-      speed_q <= pending_speed_q;
-      yaw_q <= pending_yaw_q;
-    end
+  ofm_clock_gate u_calibration_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (test_mode),
+    .gated_clk   (calibration_clk)
+  );
+
+  always_ff @(posedge calibration_clk) begin
+    focal_q <= cal_focal;
+    height_q <= cal_height;
+    horizon_q <= cal_horizon;
+    center_q <= cal_center;
+    dt_q <= cal_dt;
+    margin_q <= flow_margin;
+    speed_q <= pending_speed_q;
+    yaw_q <= pending_yaw_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -291,15 +329,28 @@ module ofm_flow_predictor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      pending_row_q <= block_row;
-      pending_column_q <= block_column;
-    end
+  ofm_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (block_start),
+    .test_enable (test_mode),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_row_q <= block_row;
+    pending_column_q <= block_column;
   end
 
-  // Multiplier registers and the operands of each multiply
-  always_ff @(posedge clk) begin
+  // Multiplier registers and the operands of each multiply, clocked in the states that load any of them
+  ofm_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (multiplying || state_q == IDLE || state_q == FRAME_SIGN || state_q == BLOCK_SETUP
+                  || ((state_q == BLOCK_DIV_Y || state_q == BLOCK_DIV_X) && phase_q)),
+    .test_enable (test_mode),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     if (multiplying) begin
       product_q <= step_last ? 42'd0 : product_next;
       multiplier_q <= {1'b0, multiplier_q[15:1]};
@@ -374,13 +425,26 @@ module ofm_flow_predictor (
   end
 
   // Denominator, from t = yr x dist held as the multiplicand of the last two multiplies
-  always_ff @(posedge clk) begin
-    if (state_q == BLOCK_NY || state_q == BLOCK_NX)
-      den_q <= {2'd0, fh_q} + {1'b0, multiplicand_q[22:0]};
-  end
+  ofm_clock_gate u_den_gate (
+    .clk         (clk),
+    .enable      (state_q == BLOCK_NY || state_q == BLOCK_NX),
+    .test_enable (test_mode),
+    .gated_clk   (den_clk)
+  );
 
-  // Divider registers; the numerators are yr x t x 16 and |xr| x t x 16
-  always_ff @(posedge clk) begin
+  always_ff @(posedge den_clk)
+    den_q <= {2'd0, fh_q} + {1'b0, multiplicand_q[22:0]};
+
+  // Divider registers, clocked in the states that load any of them; the numerators are yr x t x 16 and |xr| x t x 16
+  ofm_clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      (state_q == BLOCK_DIV_Y || state_q == BLOCK_DIV_X || (state_q == BLOCK_NY && step_last)
+                  || (state_q == BLOCK_NX && step_last) || (state_q == BLOCK_SETUP && above)),
+    .test_enable (test_mode),
+    .gated_clk   (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk) begin
     if (state_q == BLOCK_DIV_Y || state_q == BLOCK_DIV_X) begin
       phase_q <= !phase_q;
       difference_q <= {1'b0, trial} - {2'b00, den_q};
@@ -432,11 +496,16 @@ module ofm_flow_predictor (
     return value[11:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (state_q == BLOCK_FLOW) begin
-      ex_q <= clamp(ex_wide);
-      ey_q <= clamp(ey_wide);
-    end
+  ofm_clock_gate u_flow_gate (
+    .clk         (clk),
+    .enable      (state_q == BLOCK_FLOW),
+    .test_enable (test_mode),
+    .gated_clk   (flow_clk)
+  );
+
+  always_ff @(posedge flow_clk) begin
+    ex_q <= clamp(ex_wide);
+    ey_q <= clamp(ey_wide);
   end
 
   // Flow box against 16 times the block's valid offset range

@@ -2,6 +2,7 @@
 module ofm_line_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        video_up,
 
   // FIFO heads, live stream at index 0 and previous stream at index 1
@@ -49,14 +50,13 @@ module ofm_line_writer (
   localparam logic [8:0] HOLD_LIMIT = 9'd320;
 
   mode_t       mode_q [2];
-  logic [8:0]  beat_q [2];
-  logic [8:0]  line_q [2];
+  logic [8:0]  beat_count [2];
+  logic [8:0]  line_count [2];
   logic [2:0]  quad_q [2];
   logic [3:0]  band_q [2];
-  logic [47:0] pack_q [2];
-  logic [8:0]  held_q [2];
-  logic [1:0]  last_beat_q;
-  logic [1:0]  held_full_q;
+  logic [47:0] packed_beats [2];
+  logic [1:0]  last_beat;
+  logic [1:0]  held_full;
   logic [1:0]  sof_taken_q;
   logic [3:0]  rows_q [2];
   logic [1:0]  done1_q;
@@ -87,6 +87,9 @@ module ofm_line_writer (
   logic [1:0]  band_end;
   logic [6:0]  word [2];
   logic [3:0]  band_ahead [2];
+  logic [1:0]  held_load;
+  logic        live_word_clk;
+  logic        prev_word_clk;
 
   // Beat fields and checks
   always_comb begin
@@ -94,10 +97,10 @@ module ofm_line_writer (
       data[s] = head_data[18*s +: 16];
       sof[s] = head_data[18*s + 16];
       eol[s] = head_data[18*s + 17];
-      word[s] = beat_q[s][8:2];
+      word[s] = beat_count[s][8:2];
       band_ahead[s] = band_q[s] - finished_rows;
       room[s] = band_ahead[s][3] || band_ahead[s] <= 4'd2;
-      bad[s] = mode_q[s] == FRAME ? (sof[s] || eol[s] != last_beat_q[s]) : !sof[s];
+      bad[s] = mode_q[s] == FRAME ? (sof[s] || eol[s] != last_beat[s]) : !sof[s];
       error[s] = video_up && head_valid[s] && (mode_q[s] == FRAME || mode_q[s] == GAP) && bad[s];
     end
   end
@@ -112,61 +115,41 @@ module ofm_line_writer (
     for (int s = 0; s < 2; s++) begin
       take[s] = !abort_now && head_valid[s] && room[s]
                 && (((mode_q[s] == FRAME || mode_q[s] == GAP) && !bad[s]) || pair_now);
-      release_held[s] = !abort_now && mode_q[s] == HOLD && drop[1-s] && held_full_q[s];
+      release_held[s] = !abort_now && mode_q[s] == HOLD && drop[1-s] && held_full[s];
       sof_now[s] = take[s] && sof[s];
-      word_end[s] = beat_q[s][1:0] == 2'd3;
-      row_end[s] = last_beat_q[s];
-      band_end[s] = row_end[s] && line_q[s][2:0] == 3'd7;
-      frame_end[s] = row_end[s] && line_q[s] == LAST_LINE;
+      word_end[s] = beat_count[s][1:0] == 2'd3;
+      row_end[s] = last_beat[s];
+      band_end[s] = row_end[s] && line_count[s][2:0] == 3'd7;
+      frame_end[s] = row_end[s] && line_count[s] == LAST_LINE;
     end
   end
 
   assign head_pop = take | drop | release_held | error;
 
-  // Stream modes and counters
+  // Stream modes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
         mode_q[s] <= HUNT;
-        beat_q[s] <= 9'd0;
-        line_q[s] <= 9'd0;
         quad_q[s] <= 3'd0;
         band_q[s] <= 4'd0;
-        held_q[s] <= 9'd0;
-        last_beat_q[s] <= 1'b0;
-        held_full_q[s] <= 1'b0;
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (abort_now) begin
+        if (abort_now)
           mode_q[s] <= HUNT;
-        end else if (mode_q[s] == HUNT && head_valid[s] && sof[s]) begin
+        else if (mode_q[s] == HUNT && head_valid[s] && sof[s])
           mode_q[s] <= HOLD;
-          held_q[s] <= 9'd0;
-          held_full_q[s] <= 1'b0;
-        end else if (release_held[s]) begin
+        else if (release_held[s])
           mode_q[s] <= HUNT;
-        end else if (mode_q[s] == HOLD && drop[1-s]) begin
-          held_q[s] <= held_q[s] + 9'd1;
-          held_full_q[s] <= held_q[s] == HOLD_LIMIT - 9'd1;
-        end else if (take[s]) begin
+        else if (take[s])
           mode_q[s] <= frame_end[s] ? GAP : FRAME;
-        end
-        // Flag the last beat of a row a beat ahead, to keep the 9-bit compare off the take path
         if (flush) begin
-          beat_q[s] <= 9'd0;
-          last_beat_q[s] <= 1'b0;
-          line_q[s] <= 9'd0;
           quad_q[s] <= 3'd0;
           band_q[s] <= 4'd0;
         end else if (take[s]) begin
-          beat_q[s] <= row_end[s] ? 9'd0 : beat_q[s] + 9'd1;
-          last_beat_q[s] <= !row_end[s] && beat_q[s] == LAST_BEAT - 9'd1;
-          if (row_end[s]) begin
-            line_q[s] <= frame_end[s] ? 9'd0 : line_q[s] + 9'd1;
-            if (line_q[s][1:0] == 2'd3)
-              quad_q[s] <= quad_q[s] == 3'd5 ? 3'd0 : quad_q[s] + 3'd1;
-          end
+          if (row_end[s] && line_count[s][1:0] == 2'd3)
+            quad_q[s] <= quad_q[s] == 3'd5 ? 3'd0 : quad_q[s] + 3'd1;
           if (band_end[s])
             band_q[s] <= band_q[s] + 4'd1;
         end
@@ -174,18 +157,102 @@ module ofm_line_writer (
     end
   end
 
-  // Pack four beats into a word
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (take[s]) begin
-        case (beat_q[s][1:0])
-          2'd0: pack_q[s][15:0] <= data[s];
-          2'd1: pack_q[s][31:16] <= data[s];
-          2'd2: pack_q[s][47:32] <= data[s];
-          default: ;
-        endcase
+  // Held start of frame: cleared when it arrives, counted while the other stream drops
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      held_load[s] = !abort_now && ((mode_q[s] == HUNT && head_valid[s] && sof[s])
+                                    || (mode_q[s] == HOLD && drop[1-s] && !held_full[s]));
+  end
+
+  // Stream counters and packing, each group behind its own clock gate
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+    logic       beat_clk;
+    logic       line_clk;
+    logic       held_clk;
+    logic [2:0] pack_clk;
+    logic [8:0] beat_q;
+    logic       last_beat_q;
+    logic [8:0] line_q;
+    logic [8:0] held_q;
+    logic       held_full_q;
+
+    ofm_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (flush || take[s] || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (beat_clk)
+    );
+
+    // Flag the last beat of a row a beat ahead, to keep the 9-bit compare off the take path
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat_q <= 9'd0;
+        last_beat_q <= 1'b0;
+      end else if (flush) begin
+        beat_q <= 9'd0;
+        last_beat_q <= 1'b0;
+      end else begin
+        beat_q <= row_end[s] ? 9'd0 : beat_q + 9'd1;
+        last_beat_q <= !row_end[s] && beat_q == LAST_BEAT - 9'd1;
       end
     end
+
+    ofm_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (flush || (take[s] && row_end[s]) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+      if (!rst_n)
+        line_q <= 9'd0;
+      else if (flush || frame_end[s])
+        line_q <= 9'd0;
+      else
+        line_q <= line_q + 9'd1;
+    end
+
+    ofm_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (held_load[s] || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_q <= 9'd0;
+        held_full_q <= 1'b0;
+      end else if (mode_q[s] == HUNT) begin
+        held_q <= 9'd0;
+        held_full_q <= 1'b0;
+      end else begin
+        held_q <= held_q + 9'd1;
+        held_full_q <= held_q == HOLD_LIMIT - 9'd1;
+      end
+    end
+
+    // Pack four beats into a word, one gate for each of the first three beats
+    for (genvar b = 0; b < 3; b++) begin : g_pack
+      ofm_clock_gate u_pack_gate (
+        .clk         (clk),
+        .enable      (take[s] && beat_q[1:0] == 2'(b)),
+        .test_enable (test_mode),
+        .gated_clk   (pack_clk[b])
+      );
+
+      logic [15:0] pack_q;
+
+      always_ff @(posedge pack_clk[b])
+        pack_q <= data[s];
+    end
+
+    assign beat_count[s] = beat_q;
+    assign last_beat[s] = last_beat_q;
+    assign line_count[s] = line_q;
+    assign held_full[s] = held_full_q;
+    assign packed_beats[s] = {g_pack[2].pack_q, g_pack[1].pack_q, g_pack[0].pack_q};
   end
 
   // Bank write requests
@@ -199,18 +266,31 @@ module ofm_line_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take[0] && word_end[0]) begin
-      live_write_bank <= line_q[0][1:0];
-      live_write_addr <= {quad_q[0], 6'd0} + {2'd0, quad_q[0], 4'd0} + {2'd0, word[0]};
-      live_write_data <= {data[0], pack_q[0]};
-    end
-    if (take[1] && word_end[1]) begin
-      prev_write_bank <= word[1][2:0];
-      prev_write_addr <= {band_q[1][1:0], line_q[1][2:0], 3'd0} + {2'd0, band_q[1][1:0], line_q[1][2:0], 1'b0}
-                         + {5'd0, word[1][6:3]};
-      prev_write_data <= {data[1], pack_q[1]};
-    end
+  ofm_clock_gate u_live_word_gate (
+    .clk         (clk),
+    .enable      (take[0] && word_end[0]),
+    .test_enable (test_mode),
+    .gated_clk   (live_word_clk)
+  );
+
+  always_ff @(posedge live_word_clk) begin
+    live_write_bank <= line_count[0][1:0];
+    live_write_addr <= {quad_q[0], 6'd0} + {2'd0, quad_q[0], 4'd0} + {2'd0, word[0]};
+    live_write_data <= {data[0], packed_beats[0]};
+  end
+
+  ofm_clock_gate u_prev_word_gate (
+    .clk         (clk),
+    .enable      (take[1] && word_end[1]),
+    .test_enable (test_mode),
+    .gated_clk   (prev_word_clk)
+  );
+
+  always_ff @(posedge prev_word_clk) begin
+    prev_write_bank <= word[1][2:0];
+    prev_write_addr <= {band_q[1][1:0], line_count[1][2:0], 3'd0} + {2'd0, band_q[1][1:0], line_count[1][2:0], 1'b0}
+                       + {5'd0, word[1][6:3]};
+    prev_write_data <= {data[1], packed_beats[1]};
   end
 
   // Complete block rows, counted once their last word is in the bank

@@ -2,6 +2,7 @@
 module ofm_outlier_log (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Entries of the voting unit; the entry stays on write_entry until the next block
   input  logic        write_valid,
@@ -46,32 +47,65 @@ module ofm_outlier_log (
   logic [63:0] dout_q;
   logic        store;
   logic        fetch;
+  logic        frame_clk;
+  logic        entries_clk;
+  logic        outliers_clk;
+  logic        address_clk;
 
   assign store = write_valid && entries_q != ENTRIES;
   assign fetch = read_request != taken_q && !store;
 
-  // Entry and outlier counts of the half being written
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Swap the halves and record the finished one at the verdict
+  ofm_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (verdict || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_q <= 1'b0;
-      entries_q <= 8'd0;
-      outliers_q <= 12'd0;
       log_frame_q <= 17'd0;
       log_count_q <= 20'd0;
-    end else if (verdict) begin
+    end else begin
       half_q <= !half_q;
-      entries_q <= 8'd0;
-      outliers_q <= 12'd0;
       log_frame_q <= {1'b1, frame_number};
       log_count_q <= {outliers_q, entries_q};
-    end else if (flush) begin
-      entries_q <= 8'd0;
-      outliers_q <= 12'd0;
-    end else if (write_valid) begin
-      outliers_q <= outliers_q + 12'd1;
-      if (store)
-        entries_q <= entries_q + 8'd1;
     end
+  end
+
+  // Count the entries and outliers of the half being written
+  ofm_clock_gate u_entries_gate (
+    .clk         (clk),
+    .enable      (verdict || flush || store || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (entries_clk)
+  );
+
+  always_ff @(posedge entries_clk or negedge rst_n) begin
+    if (!rst_n)
+      entries_q <= 8'd0;
+    else if (verdict || flush)
+      entries_q <= 8'd0;
+    else
+      entries_q <= entries_q + 8'd1;
+  end
+
+  ofm_clock_gate u_outliers_gate (
+    .clk         (clk),
+    .enable      (verdict || flush || write_valid || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (outliers_clk)
+  );
+
+  always_ff @(posedge outliers_clk or negedge rst_n) begin
+    if (!rst_n)
+      outliers_q <= 12'd0;
+    else if (verdict || flush)
+      outliers_q <= 12'd0;
+    else
+      outliers_q <= outliers_q + 12'd1;
   end
 
   assign overflow = outliers_q > 12'd128;
@@ -99,12 +133,15 @@ module ofm_outlier_log (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store)
-      ram_addr <= {half_q, entries_q[6:0]};
-    else if (fetch)
-      ram_addr <= {!half_q, read_index};
-  end
+  ofm_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (store || fetch),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk)
+    ram_addr <= store ? {half_q, entries_q[6:0]} : {!half_q, read_index};
 
   assign ram_din = write_entry;
 

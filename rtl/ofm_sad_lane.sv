@@ -2,6 +2,7 @@
 module ofm_sad_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [63:0] window,
   input  logic [63:0] template_row,
   input  logic        row_valid,
@@ -32,6 +33,8 @@ module ofm_sad_lane (
   logic [13:0] candidate;
   logic        below_best;
   logic        below_second;
+  logic        best_clk;
+  logic        second_clk;
 
   // |a - b| is (a - b) with its bits inverted when it borrows, plus one; the ones are added in L2
   always_comb begin
@@ -80,20 +83,32 @@ module ofm_sad_lane (
   assign below_best = candidate < best_sad;
   assign below_second = candidate < second_sad;
 
-  always_ff @(posedge clk) begin
-    if (pass_done_q && (block_first || below_best)) begin
-      best_sad <= candidate;
-      best_dy <= pass_dy;
-      best_half <= pass_half;
-    end
+  ofm_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (pass_done_q && (block_first || below_best)),
+    .test_enable (test_mode),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_sad <= candidate;
+    best_dy <= pass_dy;
+    best_half <= pass_half;
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_done_q && block_first)
+  ofm_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (pass_done_q && (block_first || below_best || below_second)),
+    .test_enable (test_mode),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    if (block_first)
       second_sad <= SAD_MASKED;
-    else if (pass_done_q && below_best)
+    else if (below_best)
       second_sad <= best_sad;
-    else if (pass_done_q && below_second)
+    else
       second_sad <= candidate;
   end
 

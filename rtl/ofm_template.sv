@@ -2,6 +2,7 @@
 module ofm_template (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Load requests of the scheduler
   input  logic         load,
@@ -46,6 +47,8 @@ module ofm_template (
   logic [3:0]  upper;
   logic [7:0]  written_next;
   logic [15:0] row_enable;
+  logic [15:0] row_clk;
+  logic        base_clk;
   logic [63:0] rows [16];
 
   // Issue one of the two reads of each bank unless the writer takes the bank
@@ -86,11 +89,16 @@ module ofm_template (
   end
 
   // Addresses of the block's rows 0 to 3 and 4 to 7
-  always_ff @(posedge clk) begin
-    if (load) begin
-      base_q[0] <= {load_ring, 1'b0, 6'd0} + {2'd0, load_ring, 1'b0, 4'd0} + {2'd0, load_column};
-      base_q[1] <= {load_ring, 1'b1, 6'd0} + {2'd0, load_ring, 1'b1, 4'd0} + {2'd0, load_column};
-    end
+  ofm_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base_q[0] <= {load_ring, 1'b0, 6'd0} + {2'd0, load_ring, 1'b0, 4'd0} + {2'd0, load_column};
+    base_q[1] <= {load_ring, 1'b1, 6'd0} + {2'd0, load_ring, 1'b1, 4'd0} + {2'd0, load_column};
   end
 
   // Bank registers
@@ -146,7 +154,7 @@ module ofm_template (
 
   assign load_done = loading_q && written_next == 8'hFF && !flush && !load;
 
-  // Buffer rows take the capture of the bank of their row (row r in bank r mod 4)
+  // Buffer rows take the capture of the bank of their row (row r in bank r mod 4), each through its own clock gate
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int r = 0; r < 8; r++)
@@ -157,10 +165,15 @@ module ofm_template (
   for (genvar i = 0; i < 16; i++) begin : g_row
     logic [63:0] row_q;
 
-    always_ff @(posedge clk) begin
-      if (row_enable[i])
-        row_q <= capture_q[i%4];
-    end
+    ofm_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_enable[i]),
+      .test_enable (test_mode),
+      .gated_clk   (row_clk[i])
+    );
+
+    always_ff @(posedge row_clk[i])
+      row_q <= capture_q[i%4];
 
     assign rows[i] = row_q;
   end

@@ -4,6 +4,7 @@ module ofm_video_fifo (
   // Write side at the port
   input  logic        video_clk,
   input  logic        video_rst_n,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic [17:0] in_data,
   output logic        in_ready,
@@ -39,6 +40,7 @@ module ofm_video_fifo (
   logic        available;
   logic        load;
   logic [4:0]  read_pointer_next;
+  logic        head_clk;
 
   function automatic logic [4:0] to_gray(logic [4:0] value);
     return value ^ (value >> 1);
@@ -79,14 +81,20 @@ module ofm_video_fifo (
     end
   end
 
-  // Each entry takes the port register when the write pointer selects it
+  // Each entry takes the port register through its own clock gate when the write pointer selects it
   for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic        entry_clk;
     logic [17:0] entry_q;
 
-    always_ff @(posedge video_clk) begin
-      if (beat && write_pointer_q[3:0] == 4'(i))
-        entry_q <= in_data_q;
-    end
+    ofm_clock_gate u_entry_gate (
+      .clk         (video_clk),
+      .enable      (beat && write_pointer_q[3:0] == 4'(i)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry_q <= in_data_q;
 
     assign entries[i] = entry_q;
   end
@@ -132,9 +140,15 @@ module ofm_video_fifo (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (load)
-      out_data <= entries[read_pointer_q[3:0]];
-  end
+  // Take the head through its own clock gate
+  ofm_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk)
+    out_data <= entries[read_pointer_q[3:0]];
 
 endmodule

@@ -2,6 +2,7 @@
 module ofm_vote (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Thresholds from the register file
   input  logic [13:0]  tex_min,
@@ -134,15 +135,29 @@ module ofm_vote (
   logic [431:0] region_tally_q;
   logic [4:0]   irq_q;
 
+  // Gated clocks
+  logic         threshold_clk;
+  logic         stage1_clk;
+  logic         stage2_clk;
+  logic         verdict_clk;
+  logic         voted_clk;
+
   // Latch the thresholds when a frame's processing starts
-  always_ff @(posedge clk or negedge rst_n) begin
+  ofm_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (frame_start || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       tex_min_q <= 14'd0;
       flat_sad_q <= 14'd0;
       frozen_sad_q <= 14'd0;
       vote_min_q <= 9'd0;
       thresholds_q <= 24'd0;
-    end else if (frame_start) begin
+    end else begin
       tex_min_q <= tex_min;
       flat_sad_q <= flat_sad;
       frozen_sad_q <= frozen_sad;
@@ -196,13 +211,18 @@ module ofm_vote (
       valid1_q <= result_valid && !dead_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      class1_q <= block_class;
-      region1_q <= {region_row, region_column};
-      last1_q <= expect_row == LAST_ROW && expect_column == LAST_COLUMN;
-      entry1_q <= {2'b00, expect_ey, expect_ex, result_best_sad, result_dy, result_dx, expect_row, expect_column};
-    end
+  ofm_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    class1_q <= block_class;
+    region1_q <= {region_row, region_column};
+    last1_q <= expect_row == LAST_ROW && expect_column == LAST_COLUMN;
+    entry1_q <= {2'b00, expect_ey, expect_ex, result_best_sad, result_dy, result_dx, expect_row, expect_column};
   end
 
   // Stage 2: count the block in its region and log an outlier
@@ -214,8 +234,7 @@ module ofm_vote (
     current_counted = counted[region1_q] + {8'd0, counts};
   end
 
-  // Each region's counts sit behind a clock gate and share one next value. The gates also open in reset, so that
-  // the registers see clock edges while their reset is low.
+  // Each region's counts sit behind a clock gate and share one next value
   assign clear = flush || verdict_q;
 
   always_comb begin
@@ -225,15 +244,23 @@ module ofm_vote (
   end
 
   for (genvar r = 0; r < 12; r++) begin : g_region
+    logic       region_clk;
     logic [8:0] tally_q [4];
     logic [8:0] counted_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ofm_clock_gate u_region_gate (
+      .clk         (clk),
+      .enable      (clear || (counts && region1_q == 4'(r)) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (region_clk)
+    );
+
+    always_ff @(posedge region_clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int c = 0; c < 4; c++)
           tally_q[c] <= 9'd0;
         counted_q <= 9'd0;
-      end else if (clear || (counts && region1_q == 4'(r))) begin
+      end else begin
         for (int c = 0; c < 4; c++)
           tally_q[c] <= tally_next[c];
         counted_q <= counted_next;
@@ -260,16 +287,21 @@ module ofm_vote (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid1_q) begin
-      last2_q <= last1_q;
-      region2_q <= region1_q;
-      outlier2_q <= current[2'(OUTLIER)];
-      frozen2_q <= current[2'(FROZEN)];
-      untextured2_q <= current[2'(UNTEXTURED)];
-      counted2_q <= current_counted;
-      log_entry <= entry1_q;
-    end
+  ofm_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid1_q),
+    .test_enable (test_mode),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    last2_q <= last1_q;
+    region2_q <= region1_q;
+    outlier2_q <= current[2'(OUTLIER)];
+    frozen2_q <= current[2'(FROZEN)];
+    untextured2_q <= current[2'(UNTEXTURED)];
+    counted2_q <= current_counted;
+    log_entry <= entry1_q;
   end
 
   // Stage 3: vote of the region just counted
@@ -279,26 +311,37 @@ module ofm_vote (
   assign outlier_hit = {outlier2_q, 4'd0} >= {9'd0, thresholds_q[11:8]} * {4'd0, counted2_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      last3_q <= 1'b0;
+    else if (flush || verdict_q)
+      last3_q <= 1'b0;
+    else
+      last3_q <= valid2_q && last2_q && !dead_q;
+  end
+
+  ofm_clock_gate u_voted_gate (
+    .clk         (clk),
+    .enable      (flush || verdict_q || valid2_q || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (voted_clk)
+  );
+
+  always_ff @(posedge voted_clk or negedge rst_n) begin
     if (!rst_n) begin
       voted_q <= 12'd0;
       voted_frozen_q <= 12'd0;
       voted_untextured_q <= 12'd0;
       voted_misaligned_q <= 12'd0;
-      last3_q <= 1'b0;
     end else if (flush || verdict_q) begin
       voted_q <= 12'd0;
       voted_frozen_q <= 12'd0;
       voted_untextured_q <= 12'd0;
       voted_misaligned_q <= 12'd0;
-      last3_q <= 1'b0;
     end else begin
-      last3_q <= valid2_q && last2_q && !dead_q;
-      if (valid2_q) begin
-        voted_q[region2_q] <= votes;
-        voted_frozen_q[region2_q] <= votes && frozen_hit;
-        voted_untextured_q[region2_q] <= votes && !frozen_hit && untextured_hit;
-        voted_misaligned_q[region2_q] <= votes && !frozen_hit && !untextured_hit && outlier_hit;
-      end
+      voted_q[region2_q] <= votes;
+      voted_frozen_q[region2_q] <= votes && frozen_hit;
+      voted_untextured_q[region2_q] <= votes && !frozen_hit && untextured_hit;
+      voted_misaligned_q[region2_q] <= votes && !frozen_hit && !untextured_hit && outlier_hit;
     end
   end
 
@@ -331,13 +374,20 @@ module ofm_vote (
   assign fault = fault_q;
 
   // Verdict registers, changed in the cycle of the verdict
-  always_ff @(posedge clk or negedge rst_n) begin
+  ofm_clock_gate u_verdict_gate (
+    .clk         (clk),
+    .enable      (verdict_q || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (verdict_clk)
+  );
+
+  always_ff @(posedge verdict_clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_count_q <= 16'd0;
       region_verdict_a_q <= 32'd0;
       region_verdict_b_q <= 32'd0;
       region_tally_q <= '0;
-    end else if (verdict_q) begin
+    end else begin
       verdict_count_q <= verdict_count_q + 16'd1;
       region_verdict_a_q <= {4'd0, voted_frozen_q, 4'd0, voted_q};
       region_verdict_b_q <= {4'd0, voted_misaligned_q, 4'd0, voted_untextured_q};

@@ -2,6 +2,7 @@
 module ofm_window_fetch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // F0 request of the scheduler
   input  logic         request_valid,
@@ -70,6 +71,7 @@ module ofm_window_fetch (
   logic         conflict;
   logic [63:0]  dout_q [8];
   logic [191:0] window_q;
+  logic [3:0]   pass_clk;
 
   // F0: banks and row address of the three words
   assign first_bank = request_word[2:0];
@@ -162,15 +164,20 @@ module ofm_window_fetch (
   end
 
   // Latch each group's pass description with the pass's last row, for the lanes' end-of-pass update
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      if (side3_q.valid && side3_q.row == 3'd7) begin
-        group_dy[4*g +: 4] <= side3_q.dy;
-        group_half[g] <= side3_q.half;
-        group_block_first[g] <= side3_q.block_first;
-        group_block_last[g] <= side3_q.block_last;
-        lane_mask[4*g +: 4] <= side3_q.mask[4*g +: 4];
-      end
+  for (genvar g = 0; g < 4; g++) begin : g_pass
+    ofm_clock_gate u_pass_gate (
+      .clk         (clk),
+      .enable      (side3_q.valid && side3_q.row == 3'd7),
+      .test_enable (test_mode),
+      .gated_clk   (pass_clk[g])
+    );
+
+    always_ff @(posedge pass_clk[g]) begin
+      group_dy[4*g +: 4] <= side3_q.dy;
+      group_half[g] <= side3_q.half;
+      group_block_first[g] <= side3_q.block_first;
+      group_block_last[g] <= side3_q.block_last;
+      lane_mask[4*g +: 4] <= side3_q.mask[4*g +: 4];
     end
   end
 
