@@ -14,7 +14,7 @@ set balance_rounds 4
 
 set block [ord::get_db_block]
 
-# Collect the clock pins below a net, through the tree's buffers and inverters
+# Collect the clock pins below a net, through the tree's buffers and inverters and the data clock gates
 proc leaf_pins {net} {
   set pins {}
   set nets [list $net]
@@ -28,7 +28,7 @@ proc leaf_pins {net} {
       if {[regexp {^clk_} [$inst getName]]} {
         continue
       }
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]
@@ -81,7 +81,7 @@ set ::pad_serial 0
 # Find the groups: each tap's registers, the AXI clock gate's and the early leaf's, and each macro
 set groups {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(lane|upper|early)_tap_} [$inst getName]]} {
+  if {[regexp {^clk_((lane|upper|early)_tap|gates)_} [$inst getName]]} {
     set pins [leaf_pins [[$inst findITerm X] getNet]]
     if {[llength $pins] > 0} {
       dict set groups [$inst getName] [list [$inst findITerm A] $pins]
@@ -107,7 +107,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {$target eq ""} {
     set target -1e9
     dict for {name arrival} $arrivals {
-      if {[regexp {^clk_(lane|upper)_tap|^axi$} $name]} {
+      if {[regexp {^clk_((lane|upper)_tap|gates)_|^axi$} $name]} {
         set target [expr {max($target, $arrival)}]
       }
     }

@@ -3,8 +3,10 @@
 # The core clock enters at the southwest corner, and its farthest sinks lie about 4.5 mm of
 # wire away. A trunk of strong buffers, at most trunk_step apart, runs from the port up the
 # west channel and along the lane band and the upper band to taps. The tree builder then
-# works only below the taps, on the nets that this script hands it in CTS_ARGS.
-global trunk_cell macro_cell trunk_step trunk_cells trunk_nets
+# works only below the taps, on the nets that this script hands it in CTS_ARGS. The data
+# clock gates hang on taps of their own, fed ahead of the register taps, because a gated
+# register waits for its gate too.
+global trunk_cell macro_cell trunk_step trunk_cells trunk_nets gate_span gate_group
 set trunk_cell sg13g2_buf_16
 set macro_cell sg13g2_buf_8
 set trunk_step 600.0
@@ -40,6 +42,15 @@ if {$clock_gate eq "NULL"} {
   error "clock_trunk: AXI clock gate not found"
 }
 set gated_clock [[$clock_gate findITerm GCLK] getNet]
+
+# Find the data clock gates
+set data_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $clock_gate} {
+    lappend data_gates $inst
+  }
+}
+puts "clock_trunk: [llength $data_gates] data clock gates"
 set port_box [[lindex [$core_clock getBTerms] 0] getBBox]
 set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 
@@ -80,25 +91,6 @@ if {[llength $early_registers] == 0} {
   error "clock_trunk: no early-leaf registers found"
 }
 
-# Sort the sinks of the core clock
-set register_sinks {}
-set macro_sinks {}
-set early_sinks {}
-foreach iterm [$core_clock getITerms] {
-  set inst [$iterm getInst]
-  if {$inst eq $clock_gate} {
-    continue
-  }
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_sinks $iterm
-  } elseif {[lsearch -exact $early_registers $inst] >= 0} {
-    lappend early_sinks $iterm
-  } else {
-    lappend register_sinks $iterm
-  }
-}
-puts "clock_trunk: [llength $register_sinks] registers, [llength $early_sinks] early-leaf registers, [llength $macro_sinks] macros"
-
 proc iterm_location {iterm} {
   set box [$iterm getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -108,6 +100,94 @@ proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
+
+# Split each data clock gate's registers into groups of at most gate_group within gate_span, and give each
+# group a copy of the gate at its median
+# Registers of one gate can sit over half a millimetre apart where their data pulls them. A gate with a tree
+# of its own below it puts its registers about 0.5 ns behind the rest, and the whole tree is balanced to the
+# latest register. A copy of the gate beside each group drives its registers directly, so a gated register is
+# only the gate's delay behind. Each copy takes the gate's clock, enable and test enable.
+set gate_span 150.0
+set gate_group 8
+
+proc span {items} {
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc split_groups {items} {
+  lassign [span $items] width height
+  if {($width + $height <= $::gate_span && [llength $items] <= $::gate_group) || [llength $items] < 2} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+
+set gated_nets {}
+set gate_copies 0
+foreach gate $data_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [list $iterm {*}[iterm_location $iterm]]
+    }
+  }
+  if {[llength $items] == 0} {
+    error "clock_trunk: clock gate [$gate getName] drives no register"
+  }
+  set index 0
+  foreach group [split_groups $items] {
+    set target $gate
+    set target_net $net
+    if {$index > 0} {
+      set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+      set target_net [odb::dbNet_create $block "[$net getName]_copy_$index"]
+      $target_net setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$target findITerm GCLK] connect $target_net
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $target_net
+      }
+      incr gate_copies
+    }
+    lappend gated_nets $target_net
+    $target setLocation [dbu [median [lmap item $group {lindex $item 1}]]] [dbu [median [lmap item $group {lindex $item 2}]]]
+    $target setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock_trunk: [llength $gated_nets] gated nets, $gate_copies of them on copies of a gate"
+
+# Sort the sinks of the core clock
+set register_sinks {}
+set macro_sinks {}
+set early_sinks {}
+set gate_sinks {}
+foreach iterm [$core_clock getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $clock_gate} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_sinks $iterm
+  } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gate_sinks $iterm
+  } elseif {[lsearch -exact $early_registers $inst] >= 0} {
+    lappend early_sinks $iterm
+  } else {
+    lappend register_sinks $iterm
+  }
+}
+puts "clock_trunk: [llength $register_sinks] registers, [llength $gate_sinks] data clock gates,\
+  [llength $early_sinks] early-leaf registers, [llength $macro_sinks] macros"
 
 # Place the taps at the medians of equal shares of each band's registers, west to east
 proc band_taps {sinks count} {
@@ -131,10 +211,21 @@ proc band_taps {sinks count} {
   return $taps
 }
 
+# Split the registers at the south edge of row B, so that no tap's tree crosses the macro rows
+set split_y $core_ymax
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_ymin [um [[$inst getBBox] yMin]]
+    if {$macro_ymin > $core_ymid} {
+      set split_y [expr {min($split_y, $macro_ymin)}]
+    }
+  }
+}
+
 set lower_sinks {}
 set upper_sinks {}
 foreach iterm $register_sinks {
-  if {[lindex [iterm_location $iterm] 1] < $core_ymid} {
+  if {[lindex [iterm_location $iterm] 1] < $split_y} {
     lappend lower_sinks $iterm
   } else {
     lappend upper_sinks $iterm
@@ -275,6 +366,26 @@ foreach iterm $macro_sinks {
   $iterm connect $net
 }
 
+# Feed the data clock gates from a tap of their own beside each register tap, ahead of it
+# A gated register waits for its gate and the gate's own tree, so the gates take the clock ahead of the tap
+# buffer, on a tree of their own.
+set gate_nets {}
+set index 0
+foreach point $tap_points feed $tap_inputs {
+  lappend gate_nets [add_buffer $trunk_cell "clk_gates_$index" $feed {*}$point]
+  incr index
+}
+foreach iterm $gate_sinks {
+  set location [iterm_location $iterm]
+  if {[lindex $location 1] < $split_y} {
+    set tap [nearest $location $lane_points]
+  } else {
+    set tap [expr {[llength $lane_points] + [nearest $location $upper_points]}]
+  }
+  $iterm disconnect
+  $iterm connect [lindex $gate_nets $tap]
+}
+
 # Keep the trunk as built
 # The cells are legalized where they stand and then fixed, and their nets get a rule of
 # double width and spacing.
@@ -282,7 +393,7 @@ detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
-set leaf_nets [concat $lane_nets $upper_nets [list $early_net]]
+set leaf_nets [concat $lane_nets $upper_nets [list $early_net] $gate_nets]
 set inner_nets {}
 foreach net [lrange $trunk_nets 1 end] {
   if {[lsearch -exact $leaf_nets $net] < 0} {
@@ -295,7 +406,13 @@ foreach net $inner_nets {
 }
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 set_dont_touch [get_nets $inner_nets]
-puts "clock_trunk: [llength $trunk_cells] trunk cells, [llength $lane_nets] lane taps, [llength $upper_nets] upper taps"
+puts "clock_trunk: [llength $trunk_cells] trunk cells, [llength $lane_nets] lane taps, [llength $upper_nets] upper taps,\
+  [llength $gate_nets] gate taps"
+
+# Build the nets behind the data clock gates first
+# The trees above them then see each gate's own delay and its load, and balance the gated registers against
+# the others.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets [lmap net $gated_nets {$net getName}]
 
 # Hand the tree builder the nets below the taps
 lappend leaf_nets $gated_clock $video_clock
