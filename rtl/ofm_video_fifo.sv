@@ -41,6 +41,7 @@ module ofm_video_fifo (
   logic        load;
   logic [4:0]  read_pointer_next;
   logic        head_clk;
+  logic        pointer_clk;
 
   function automatic logic [4:0] to_gray(logic [4:0] value);
     return value ^ (value >> 1);
@@ -124,19 +125,32 @@ module ofm_video_fifo (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_pointer_q <= 5'd0;
-      read_gray_q <= 5'd0;
       out_valid <= 1'b0;
       core_alive_q <= 1'b0;
     end else begin
       core_alive_q <= 1'b1;
-      if (load) begin
-        read_pointer_q <= read_pointer_next;
-        read_gray_q <= to_gray(read_pointer_next);
+      if (load)
         out_valid <= 1'b1;
-      end else if (out_pop) begin
+      else if (out_pop)
         out_valid <= 1'b0;
-      end
+    end
+  end
+
+  // Step the read pointer and its Gray copy through their own clock gate
+  ofm_clock_gate u_pointer_gate (
+    .clk         (core_clk),
+    .enable      (load || !core_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer_q <= 5'd0;
+      read_gray_q <= 5'd0;
+    end else begin
+      read_pointer_q <= read_pointer_next;
+      read_gray_q <= to_gray(read_pointer_next);
     end
   end
 
