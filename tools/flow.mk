@@ -86,6 +86,9 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 CLOCK_CHECK_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl) RUN_LOG_NAME_STEM=clock_tree
 
+GATING_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/gating_timing.tcl) RUN_LOG_NAME_STEM=gating_$$stage.$$mode.$$corner \
+  GATING_STAGE=$$stage GATING_MODE=$$mode GATING_CORNER=$$corner GATING_OUT=$(abspath $(GATING_DIR))/$$stage.$$mode.$$corner.tsv
+
 PLACED_TIMING_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing
 
 .PHONY: floorplan place cts route final
@@ -180,6 +183,44 @@ $(REGRESS_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) FORCE
 
 .PHONY: regress
 regress: $(foreach run,$(REGRESS_RUNS),$(REGRESS_DIR)/$(run).log)
+
+# Clock gate activity of the workload run
+# Every clock gate and a few ungated register groups count their loads from the end of reset to the end of
+# the run. The table groups them by generate family, with the flip-flops that each gate clocks in the
+# synthesized netlist. The seed is fixed so that the table repeats.
+ACTIVITY_DIR := $(BUILD)/gate_activity
+ACTIVITY_THREADS ?= 4
+ACTIVITY_SEED ?= 1
+ACTIVITY_INPUTS = $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/workload/*) scripts/gate_activity.sv
+
+$(ACTIVITY_DIR)/workload.log: $(ACTIVITY_INPUTS)
+	mkdir -p $(@D)
+	$(SIM_EXE) sim --threads $(ACTIVITY_THREADS) --build-threads $(ACTIVITY_THREADS) +define+FUNCTIONAL --top ofm_tb \
+	  $(REGRESS_MODELS) $(RTL_FILES) $(BENCH_FILES) scripts/gate_activity.sv \
+	  +test=workload +seed=$(ACTIVITY_SEED) +period_ns=8.5106 > $@ 2>&1 || { tail -5 $@; echo "gate-activity: simulation FAILED"; exit 1; }
+
+$(ACTIVITY_DIR)/table.rst: $(ACTIVITY_DIR)/workload.log $(SYNTH_NETLIST) scripts/gate_activity.py
+	python3 scripts/gate_activity.py $< $@ --netlist $(SYNTH_NETLIST)
+
+.PHONY: gate-activity gate-activity-faults
+gate-activity: $(ACTIVITY_DIR)/table.rst
+	cat $<
+
+# The table on broken logs
+# A log without BENCH PASS, one with a gate that saw no clock edge and one without activity lines must fail.
+gate-activity-faults: $(ACTIVITY_DIR)/workload.log $(SYNTH_NETLIST) scripts/gate_activity.py
+	rm -rf $(ACTIVITY_DIR)/faults
+	mkdir -p $(ACTIVITY_DIR)/faults
+	grep -v '^BENCH PASS' $< > $(ACTIVITY_DIR)/faults/no_pass.log
+	sed '0,/^GATE_ACTIVITY gate /s/ clocks=[0-9]* / clocks=0 /' $< > $(ACTIVITY_DIR)/faults/zero_clocks.log
+	grep -v '^GATE_ACTIVITY' $< > $(ACTIVITY_DIR)/faults/no_lines.log
+	! python3 scripts/gate_activity.py $(ACTIVITY_DIR)/faults/no_pass.log $(ACTIVITY_DIR)/faults/no_pass.rst 2> $(ACTIVITY_DIR)/faults/no_pass.txt
+	grep 'gate_activity: FAIL the simulation did not print BENCH PASS' $(ACTIVITY_DIR)/faults/no_pass.txt
+	! python3 scripts/gate_activity.py $(ACTIVITY_DIR)/faults/zero_clocks.log $(ACTIVITY_DIR)/faults/zero_clocks.rst 2> $(ACTIVITY_DIR)/faults/zero_clocks.txt
+	grep 'gate_activity: FAIL gate .* reports zero clock cycles' $(ACTIVITY_DIR)/faults/zero_clocks.txt
+	! python3 scripts/gate_activity.py $(ACTIVITY_DIR)/faults/no_lines.log $(ACTIVITY_DIR)/faults/no_lines.rst 2> $(ACTIVITY_DIR)/faults/no_lines.txt
+	grep 'gate_activity: FAIL the log holds no gate or register lines' $(ACTIVITY_DIR)/faults/no_lines.txt
+	@echo "gate-activity-faults: every broken log fails"
 
 # Hand-off views
 include tools/views.mk
