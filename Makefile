@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -95,8 +95,8 @@ paths_sram_corner = $(if $(filter fast%,$(1)),fast_1p32V_m55C,$(1))
 paths_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
   $(foreach macro,$(PATHS_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(call paths_sram_corner,$(1)).lib)
 
-# The ECO's reroute, from the east half of the south edge to the vehicle-motion port registers
-ECO_REGION := 1383 0 2766.72 210
+# The ECO's reroute, the east half of the die along the south edge up to the vehicle-motion port registers
+ECO_REGION = $(shell awk '/^DIEAREA/ {printf "%.2f 0 %.2f 210", $$7 / 2000.0, $$7 / 1000.0}' $(PATHS_DEF))
 
 $(PATHS_DIR)/%.rpt: $(PATHS_NETLIST) $(PATHS_DEF) scripts/worst_paths.tcl
 	mkdir -p $(@D)
@@ -149,7 +149,7 @@ PICTURE_DEF := $(BUILD)/picture/$(DESIGN).def
 
 picture: $(FLOW_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_picture.tcl
 	mkdir -p $(dir $(PICTURE_DEF))
-	python3 scripts/picture_def.py $< $(PICTURE_DEF) --nets 'clk_trunk_*' 'clk_lane_*' 'clk_upper_*' 'clk_early_*' 'clk_axi_tap*'
+	python3 scripts/picture_def.py $< $(PICTURE_DEF) --nets 'clk_trunk_*' 'clk_lane_*' 'clk_upper_*' 'clk_early_*' 'clk_axi_tap*' 'clk_gates_*'
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=doc/figures/layout.png \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
@@ -157,7 +157,7 @@ PICTURE_ECO_DEF := $(BUILD)/picture/$(DESIGN)_eco.def
 
 picture-eco: $(ECO_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_picture.tcl
 	mkdir -p $(dir $(PICTURE_ECO_DEF))
-	python3 scripts/picture_def.py $< $(PICTURE_ECO_DEF) --nets 'clk_trunk_*' 'clk_lane_*' 'clk_upper_*' 'clk_early_*' 'clk_axi_tap*' 'vm_valid' 'vm_ready' 'vm_data[[]*'
+	python3 scripts/picture_def.py $< $(PICTURE_ECO_DEF) --nets 'clk_trunk_*' 'clk_lane_*' 'clk_upper_*' 'clk_early_*' 'clk_axi_tap*' 'clk_gates_*' 'vm_valid' 'vm_ready' 'vm_data[[]*'
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_ECO_DEF) LAYOUT_PNG=doc/figures/layout_eco.png \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
@@ -198,6 +198,32 @@ SIGNOFF_ECO_CONFIG ?= signoff/obelisk_ofm_eco.toml
 
 signoff-run-eco: $(ECO_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/eco/power_sources.toml
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES)
+
+# Clock gate timing
+# The enable checks of the data clock gates and the paths from free to gated registers, in both modes at the
+# slow and fast corners, on the final layout.
+GATING_DIR := $(BUILD)/gating
+
+gating-timing: $(FLOW_RESULTS)/6_final.gds scripts/gating_timing.tcl
+	rm -rf $(GATING_DIR)
+	mkdir -p $(GATING_DIR)
+	for stage in 6_final; do \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      $(GATING_RUN) > $(GATING_DIR)/$$stage.$$mode.$$corner.log 2>&1 || { tail -3 $(GATING_DIR)/$$stage.$$mode.$$corner.log; exit 1; }; \
+	      grep '^gating_timing:' $(GATING_DIR)/$$stage.$$mode.$$corner.log; \
+	    done; \
+	  done; \
+	done
+	cat $(GATING_DIR)/*.tsv > $(GATING_DIR)/gating.tsv
+
+# Workload power by group
+# Sign-off's power of each instance on the workload, by clock network, registers, combinational logic and
+# macros, for both revisions; run after make signoff-runs.
+power-groups:
+	mkdir -p $(BUILD)/power_groups
+	python3 scripts/power_groups.py --run base $(BUILD)/signoff/obelisk_ofm $(FLOW_RESULTS)/6_final.def \
+	  --run eco $(BUILD)/signoff/obelisk_ofm_eco $(ECO_RESULTS)/6_final.def --out $(BUILD)/power_groups/power_groups.tsv
 
 # Both whole sign-off runs side by side
 # Most of a run is the single-threaded part of the rule decks, so two runs take little longer than one.

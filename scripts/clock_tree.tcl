@@ -47,6 +47,39 @@ foreach macro $macros {
   set sinks [concat $sinks [get_pins -of_objects $macro -filter "name==A_CLK"]]
 }
 
+# Find the registers behind a data clock gate
+# A register is gated when its clock, through buffers and inverters, comes from a clock gate other than the
+# AXI clock gate. They are measured with the rest and also reported apart.
+set block [ord::get_db_block]
+set gated {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [$driver getName] ne "u_clock_reset.u_axi_clock_gate.u_cell"} {
+      dict set gated [string map {\\ {}} [$inst getName]] 1
+      break
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Measure each clock's arrivals
 set earliest 1e9
 set latest -1e9
@@ -55,6 +88,9 @@ foreach clock {clk_core clk_axi} {
   set low 1e9
   set high -1e9
   set count 0
+  set gated_low 1e9
+  set gated_high -1e9
+  set gated_count 0
   foreach pin $sinks {
     if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
       continue
@@ -67,11 +103,20 @@ foreach clock {clk_core clk_axi} {
     set low [expr {min($low, $early)}]
     set high [expr {max($high, $late)}]
     incr count
+    if {[dict exists $gated [get_name [get_property $pin instance]]]} {
+      set gated_low [expr {min($gated_low, $early)}]
+      set gated_high [expr {max($gated_high, $late)}]
+      incr gated_count
+    }
   }
   if {$count == 0} {
     fail "no clock pin of $clock"
   }
   puts [format "clock_tree: %-8s %5d pins, earliest %.3f ns, latest %.3f ns" $clock $count $low $high]
+  if {$gated_count > 0} {
+    puts [format "clock_tree: %-8s %5d of them behind data clock gates, earliest %.3f ns, latest %.3f ns" $clock \
+      $gated_count $gated_low $gated_high]
+  }
   set earliest [expr {min($earliest, $low)}]
   set latest [expr {max($latest, $high)}]
   incr counted $count
