@@ -17,8 +17,8 @@ link_design $design
 
 # Time it with the tree built and the extracted parasitics
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
+read_sdc $::env(VIEW_SDC)
 
 # Measure the mean clock arrival at the registers
 set means {}
