@@ -409,12 +409,10 @@ set_dont_touch [get_nets $inner_nets]
 puts "clock_trunk: [llength $trunk_cells] trunk cells, [llength $lane_nets] lane taps, [llength $upper_nets] upper taps,\
   [llength $gate_nets] gate taps"
 
-# Build the nets behind the data clock gates first
-# The trees above them then see each gate's own delay and its load, and balance the gated registers against
-# the others.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets [lmap net $gated_nets {$net getName}]
-
 # Hand the tree builder the nets below the taps
+# The nets behind the data clock gates are left out: each gate drives its at most gate_group registers
+# directly, and the trees above see the gate's delay and balance its registers against the others. Built as
+# trees of their own, they each took an inverter pair, 5,800 cells in all, and ended later.
 lappend leaf_nets $gated_clock $video_clock
 set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets [lmap net $leaf_nets {$net getName}]]
 puts "clock_trunk: CTS_ARGS $::env(CTS_ARGS)"
