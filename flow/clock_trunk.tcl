@@ -109,6 +109,7 @@ proc median {values} {
 # only the gate's delay behind. Each copy takes the gate's clock, enable and test enable.
 set gate_span 150.0
 set gate_group 8
+set gate_buffer sg13g2_buf_4
 
 proc span {items} {
   set xs [lsort -real [lmap item $items {lindex $item 1}]]
@@ -159,8 +160,21 @@ foreach gate $data_gates {
       incr gate_copies
     }
     lappend gated_nets $target_net
-    $target setLocation [dbu [median [lmap item $group {lindex $item 1}]]] [dbu [median [lmap item $group {lindex $item 2}]]]
+    set x [dbu [median [lmap item $group {lindex $item 1}]]]
+    set y [dbu [median [lmap item $group {lindex $item 2}]]]
+    $target setLocation $x $y
     $target setPlacementStatus PLACED
+
+    # Drive the group through a buffer, since the gate alone gives its registers too slow an edge
+    set driver [odb::dbInst_create $block [$db findMaster $gate_buffer] "[$target getName]_drive"]
+    set gate_output [odb::dbNet_create $block "[$target_net getName]_gate"]
+    $gate_output setSigType CLOCK
+    [$target findITerm GCLK] disconnect
+    [$target findITerm GCLK] connect $gate_output
+    [$driver findITerm A] connect $gate_output
+    [$driver findITerm X] connect $target_net
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
     incr index
   }
 }
