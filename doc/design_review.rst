@@ -211,3 +211,69 @@ Found during implementation
        lists agree with sign-off within 28 ps in both revisions at the slow and fast
        corners, where the views of release 1.0 were up to 133 ps optimistic, and a copy
        that counts from the AXI clock fails.
+
+Clock gating review
+-------------------
+
+Restoring the data clock gates changes the architecture, so the change was reviewed in the
+same way, against the requirements and the specification's clock tree, with the records of
+release 1.1 (runs R1, R4 and S4) as its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Release 1.1 holds 42,612 cells against the planned 32,000. Its data clock gates were
+       replaced by enables, and since the kit has no enable flip-flop about 2,100 registers
+       each gained a multiplexer and inverters: 6,488 cells and 63,000 um2 more than run
+       R1. Those registers are clocked on every core cycle, and the registers take 44.3 of
+       the 80.2 mW of the workload.
+     - medium
+     - Every register group that loads rarely is clocked through a gate whose enable is its
+       load condition of release 1.1 (specification, Clock gating).
+     - Run R9: 33,381 cells. Run S7: the workload's power (runs record clock-gating).
+   * - A gated register takes data from ungated registers of the same clock edge. If its
+       gate puts it later than its source, the hold margin shrinks by the difference.
+     - medium
+     - The tree balances gated and ungated registers together, and the routed hold repair
+       covers what the balance leaves.
+     - The worst hold from free to gated registers at the fast corner is -0.012 ns before
+       the routed repair and 0.019 ns after it (runs record clock-gating), and 0.112 ns in
+       ``make gating-timing``. Sign-off's hold slack in S7.
+   * - A gate with its own tree below it puts its registers 0.4 to 0.5 ns behind the rest,
+       and the tree builder, which balances each tap's tree to its latest register, then
+       reaches 3.13 ns against the 3.0 ns limit.
+     - high
+     - Each group of at most 8 registers within 150 um gets its own copy of its gate, and
+       the gates hang on taps of their own, fed ahead of the register taps.
+     - ``make clock-check`` on run R10's final layout: 2.47 ns insertion, 0.43 ns skew.
+   * - A gate behind the AXI clock gate adds a second gate delay and tree to the AXI
+       branch, the latest of the tree: 3.09 ns of mean arrival before the balance.
+     - medium
+     - The AXI register map stays on enables. It loads on 0.0002% (settings) and 7.7% (read
+       data) of the AXI cycles, and the AXI registers are clocked at half the core rate.
+     - Run R10's trial with AXI gates (runs record clock-gating).
+   * - A register with an asynchronous reset behind a gate that is closed in reset takes
+       its reset value only at an edge of the reset itself. In the two-state bench the
+       internal reset can be low from time zero, so the AXI settings read 0 after reset.
+     - high
+     - A gate in front of registers with an asynchronous reset also opens while that reset
+       is low.
+     - ``+test=axi`` (reset values of every register) and every bench run.
+   * - The enables of the lanes' best and second-best gates and of the pass-description
+       gates follow the fetch stall, a long path to a gate's setup check at the slow
+       corner.
+     - low
+     - None needed beyond the layout.
+     - ``make gating-timing``: the setup slack of those enables is 2.700 ns at the slow
+       corner in the functional mode.
+   * - The locked die-area band (5.10 to 5.15 mm2) is the outline of the ungated netlist,
+       so the smaller block fails it.
+     - low
+     - The die area of both revisions stands in ``signoff/pending`` with its reason until
+       the band moves at release 1.2.
+     - Sign-off ``goals`` in S7 and S8 (open, pending).

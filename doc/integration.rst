@@ -14,6 +14,10 @@ two revisions with the same outline, logic, clock tree and supplies.
 The ports and registers are described in the interface description (Obelisk-OFM
 interface), and the function in the specification.
 
+These notes describe the design on main, whose registers are clocked through data clock
+gates. Release 1.1 (commit c070bc5) is the released design, and Release 1.2 below says how
+main differs from it for the chip.
+
 Views
 -----
 
@@ -69,12 +73,12 @@ must fail, and does, with up to 196 ps of credit.
 Outline and pins
 ----------------
 
-The die is 2,766.72 by 1,852.20 um in both revisions, and the core sits 10.08 um in from
+The die is 2,726.40 by 1,825.74 um in both revisions, and the core sits 10.08 um in from
 the west and east edges and 11.34 um in from the south and north edges. Signal pins are on
 Metal2 to Metal5. Video, with ``clk_video`` and ``rst_video_n``, is on the west edge,
 AXI4-Lite on the north edge east of the macros, faults and status at the southern end of
 the east edge, and ``clk_core``, ``rst_core_n`` and the scan ports on the south edge at the
-southwest corner. ``clk_core`` enters 144 um from that corner. The block uses no TopMetal2.
+southwest corner. ``clk_core`` enters 104 um from that corner. The block uses no TopMetal2.
 
 The revisions differ only in the 66 vehicle-motion pins.
 
@@ -84,9 +88,9 @@ The revisions differ only in the 66 vehicle-motion pins.
    * - Revision
      - Vehicle-motion pins
    * - base
-     - east edge, y = 20 to 199 um, on Metal3 and Metal5
+     - east edge, y = 110 to 200 um, on Metal3 and Metal5
    * - ECO
-     - south edge, x = 2,584.32 to 2,709.12 um (centres) at a pitch of 1.92 um (four
+     - south edge, x = 2,544.00 to 2,668.80 um (centres) at a pitch of 1.92 um (four
        Metal4 tracks), on Metal4, west to east in the order of the table below
 
 Every other pin keeps its shape, layer and place, which the ECO's sign-off checks against
@@ -99,7 +103,7 @@ The controller's new pin order was not available when the ECO was built. The ECO
 this order, west to east: ``vm_valid``, ``vm_ready``, ``vm_data[0]`` to ``vm_data[63]``. The
 order is kept in one table, ``eco/pin_order.csv``, with a row per port (port and layer),
 which the ECO script reads. The script finds the pocket between the east end of the south
-banks (x = 2,536.96 um) and the core's east edge (x = 2,756.64 um), keeps 20 um clear of
+banks (x = 2,496.64 um) and the core's east edge (x = 2,716.32 um), keeps 20 um clear of
 both, and centres the pins on it in the table's order, one every four Metal4 tracks. It
 fails if the pins would not fit or if the table does not name each vehicle-motion port
 once.
@@ -109,7 +113,7 @@ To take a new order from the controller's owner, edit the table alone and run
 rerouted, and sign-off judges it again.
 
 Each vehicle-motion net runs north from its pin to the port buffers and capture registers
-in the pocket, at most 369 um (``vm_ready``) and 222 um on average. A driver weaker than
+in the pocket, at most 373 um (``vm_ready``) and 225 um on average. A driver weaker than
 ``sg13g2_buf_4`` was not timed.
 
 Release 1.1 differs from release 1.0 for the chip in these pins alone. In release 1.0 they
@@ -123,8 +127,8 @@ ECO cell counts
 ---------------
 
 The ECO changed no cell of the base: sign-off's frozen check counts 0 cells added, moved,
-removed or resized and 66 nets rerouted (run S6), and the ECO script counts the same. The
-router cured the antenna ratio of 29 of the nets with layer jumpers and added no diode.
+removed or resized and 66 nets rerouted (run S8), and the ECO script counts the same. The
+router cured the antenna ratio of 32 of the nets with layer jumpers and added no diode.
 The ECO uses none of the 600 cells allowed. The clock network is the base's, cell for cell and in connectivity, which the
 frozen check's clock-tree item confirms, and ``make clock-check-eco`` measures the same
 insertion delay and skew as on the base.
@@ -173,12 +177,12 @@ should be driven by a cell no weaker than ``sg13g2_buf_4``, and each output driv
 Worst slack before and after the ECO
 ------------------------------------
 
-Worst slack in ns of each interface, from ``make paths`` on the base (sign-off run S4)
-and ``make paths-eco`` on the ECO (sign-off run S6), each on the parasitics that its sign-off
+Worst slack in ns of each interface, from ``make paths`` on the base (sign-off run S7)
+and ``make paths-eco`` on the ECO (sign-off run S8), each on the parasitics that its sign-off
 run extracted, with the revision's own constraints. Setup is at the slow corner and hold at
 the fast corner. Only the vehicle-motion, fault and status figures move. Their setup slack
-falls by 0.851 ns from the larger budgets alone, and the vehicle-motion inputs lose a
-further 0.08 ns and ``vm_ready`` 0.15 ns to the longer port nets.
+falls by 0.851 ns from the larger budgets alone, and the vehicle-motion inputs and
+``vm_ready`` lose a further 0.06 and 0.16 ns to the longer port nets.
 
 .. list-table::
    :header-rows: 1
@@ -193,95 +197,95 @@ further 0.08 ns and ``vm_ready`` 0.15 ns to the longer port nets.
      - Hold shift, base
      - Hold shift, ECO
    * - vm inputs (``vm_valid``, ``vm_data``)
-     - 2.936
-     - 2.006
-     - 21.308
-     - 21.229
+     - 2.913
+     - 2.005
+     - 21.284
+     - 21.228
+     - 0.160
+     - 0.160
      - 0.162
-     - 0.181
-     - 0.164
-     - 0.183
+     - 0.162
    * - ``vm_ready``
-     - 3.609
-     - 2.613
-     - 21.987
-     - 21.842
-     - 0.244
-     - 0.292
-     - 0.242
-     - 0.290
+     - 3.470
+     - 2.463
+     - 21.848
+     - 21.692
+     - 0.306
+     - 0.346
+     - 0.304
+     - 0.344
    * - faults and status (``flt_*``, ``sts_*``)
-     - 3.690
-     - 2.836
-     - 21.642
-     - 21.639
-     - 0.247
-     - 0.248
-     - 0.245
-     - 0.246
+     - 3.540
+     - 2.696
+     - 21.493
+     - 21.499
+     - 0.281
+     - 0.280
+     - 0.279
+     - 0.278
    * - AXI4-Lite inputs
-     - 7.280
-     - 7.280
-     - 21.135
-     - 21.135
-     - 0.147
-     - 0.147
-     - 0.017
-     - 0.017
+     - 7.291
+     - 7.291
+     - 21.140
+     - 21.140
+     - 0.172
+     - 0.172
+     - 0.032
+     - 0.032
    * - AXI4-Lite outputs
-     - 8.086
-     - 8.086
-     - 21.949
-     - 21.949
-     - 0.169
-     - 0.169
-     - 0.217
-     - 0.217
+     - 8.084
+     - 8.084
+     - 21.944
+     - 21.944
+     - 0.158
+     - 0.158
+     - 0.213
+     - 0.213
    * - ``axi_phase``
-     - 2.883
-     - 2.883
-     - 21.260
-     - 21.260
-     - 0.433
-     - 0.433
-     - 0.431
-     - 0.431
+     - 2.902
+     - 2.902
+     - 21.280
+     - 21.280
+     - 0.427
+     - 0.427
+     - 0.425
+     - 0.425
    * - video inputs
-     - 6.878
-     - 6.878
-     - 22.001
-     - 22.001
-     - 0.074
-     - 0.074
-     - 0.074
-     - 0.074
+     - 6.874
+     - 6.874
+     - 21.997
+     - 21.997
+     - 0.072
+     - 0.072
+     - 0.072
+     - 0.072
    * - video outputs
-     - 6.744
-     - 6.744
-     - 21.868
-     - 21.868
-     - 0.247
-     - 0.247
-     - 0.247
-     - 0.247
+     - 6.707
+     - 6.707
+     - 21.831
+     - 21.831
+     - 0.233
+     - 0.233
+     - 0.233
+     - 0.233
    * - scan inputs
-     - 3.169
-     - 3.169
-     - 21.115
-     - 21.115
-     - 0.060
-     - 0.060
-     - 0.062
-     - 0.062
+     - 3.098
+     - 3.098
+     - 21.044
+     - 21.044
+     - 0.137
+     - 0.137
+     - 0.137
+     - 0.137
    * - scan outputs (shift only)
      - no path
      - no path
-     - 19.565
-     - 19.565
+     - 19.656
+     - 19.656
      - no path
      - no path
-     - 0.272
-     - 0.272
+     - 0.414
+     - 0.414
 
 Timing models
 -------------
@@ -333,13 +337,13 @@ Supplies
 
 The block's supply pins are its TopMetal1 straps, 3.2 um wide and 60.48 um apart on each
 net, across the whole core height. Measured from the die's southwest corner, the VSS
-straps are centred at x = 40.32 + 60.48 k um and the VDD straps at x = 70.56 + 60.48 k um,
-for k = 0 to 44.
+straps are centred at x = 40.32 + 60.48 k um for k = 0 to 44, and the VDD straps at
+x = 70.56 + 60.48 k um for k = 0 to 43.
 
 The chip must cross the block with TopMetal2 straps running east to west: VDD centred at
 y = 45 + 180 k um and VSS at y = 135 + 180 k um, for k = 0 to 9, with a TopVia2 array at
 every crossing of a chip strap with a block strap of the same net. Sign-off's static IR
-analysis feeds the block at exactly these 450 crossings of each net and at nowhere else
+analysis feeds the block at exactly these crossings, 440 on VDD and 450 on VSS, and at nowhere else
 (the generated file ``signoff/power_sources.toml``, made by ``scripts/power_sources.py``
 from the routed DEF of either revision, which give the same file). A coarser chip grid
 raises the drop above the figure below.
@@ -348,14 +352,14 @@ raises the drop above the figure below.
    :header-rows: 1
 
    * - Figure
-     - Base (S4)
-     - ECO (S6)
+     - Base (S7)
+     - ECO (S8)
    * - Power on the workload at 117.5 MHz, typical corner
-     - 80.2 mW
-     - 80.2 mW
+     - 61.2 mW (release 1.1: 80.2 mW)
+     - 61.2 mW
    * - Static IR drop, VDD and VSS, limit 2%
-     - 0.062% (0.75 mV) on VDD, 0.060% on VSS
-     - 0.062% (0.75 mV) on VDD, 0.060% on VSS
+     - 0.062% (0.74 mV) on VDD, 0.071% on VSS
+     - 0.062% (0.74 mV) on VDD, 0.071% on VSS
 
 Clocks and resets
 -----------------
@@ -363,9 +367,9 @@ Clocks and resets
 ``clk_core`` (117.5 MHz) and ``clk_video`` (74.25 MHz) are asynchronous to each other.
 The AXI clock is made inside the block by a clock gate that passes every second core
 pulse. Balance the chip's clock tree against the block's insertion delay, which the
-timing models carry: 2.41 ns from ``clk_core`` to the registers and macros at the slow
-corner, with 0.35 ns of skew, in both revisions (``make clock-check`` on R8 and
-``make clock-check-eco`` on the ECO).
+timing models carry: 2.47 ns from ``clk_core`` to the registers and macros at the slow
+corner, with 0.43 ns of skew over gated and ungated registers alike, in both revisions
+(``make clock-check`` on R10 and ``make clock-check-eco`` on E4).
 
 Both resets may be asserted asynchronously for at least 170 ns. Their release is
 synchronized inside the block in each clock domain that they reset.
@@ -377,9 +381,50 @@ Every register is a scan flop on one of eight chains, the same in both revisions
 Chains 0 to 6 shift on ``clk_core`` and hold 1,074 or 1,075 flops each; chain 7 shifts on
 ``clk_video`` and holds 664. For the shift, hold ``scan_mode`` and ``scan_en`` high and both
 resets released, and run both clocks at up to 25 MHz. ``scan_mode`` also opens the AXI
-clock gate on every core pulse and takes the reset synchronizers out of the reset path. In
+clock gate and every data clock gate on every pulse and takes the reset synchronizers out
+of the reset path. In
 functional use both test inputs must be low, and the scan outputs are then held low.
 ``make scan-shift`` and ``make scan-shift-eco`` shift through every chain of each netlist.
+
+Release 1.2
+-----------
+
+Main differs from release 1.1 for the chip in its outline, its pins and its power, and
+in nothing else at the ports. Release 1.2 takes these once the locked die-area band moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Main
+   * - die
+     - 2,766.72 x 1,852.20 um (5.125 mm2)
+     - 2,726.40 x 1,825.74 um (4.978 mm2)
+   * - ``clk_core`` pin
+     - 144 um from the southwest corner
+     - 104 um
+   * - base vehicle-motion pins
+     - east edge, y = 110 to 201 um
+     - east edge, y = 110 to 200 um
+   * - ECO vehicle-motion pins
+     - x = 2,584.32 to 2,709.12 um
+     - x = 2,544.00 to 2,668.80 um, the same pitch and order
+   * - other pins
+     - on the four edges as listed above
+     - the same sides and order, moved with the smaller edges
+   * - VDD straps
+     - 45
+     - 44, on the same pitch from the west edge
+   * - workload power, typical corner
+     - 80.2 mW
+     - 61.2 mW
+   * - clock insertion delay, skew
+     - 2.41, 0.35 ns
+     - 2.47, 0.43 ns
+
+Every pin moves with the edges, so the chip places the block again from the new LEF; the
+pin order along each edge and the pin layers are those of release 1.1.
 
 Left to the chip
 ----------------

@@ -6,10 +6,10 @@ Obelisk-OFM checks that the front camera's video is alive and plausible. It matc
 motion with the motion that the vehicle's yaw rate and wheel speed predict, and reports
 frozen, misaligned or untextured video to the safety manager once a frame. It is one flat
 IHP SG13G2 block, ``obelisk_ofm``, closed at 117.5 MHz at the slow corner (1.08 V,
-125 C), with about 32,000 cells and 13 SRAM macros. The ports, registers and reset rules
-are in the interface page (Obelisk-OFM interface). The Python reference model in
-``model/`` implements the search, the prediction, the classes, the verdict and the log
-contents of this page bit for bit. It has no notion of time, so stalls, block times,
+125 C), with 33,400 cells planned at 16 lanes (Size) and 13 SRAM macros. The ports,
+registers and reset rules are in the interface page (Obelisk-OFM interface). The Python
+reference model in ``model/`` implements the search, the prediction, the classes, the
+verdict and the log contents of this page bit for bit. It has no notion of time, so stalls, block times,
 aborts, frame pairing, the log halves and the AXI port are checked by the testbench
 against this page directly.
 
@@ -365,10 +365,8 @@ A ``clk_core`` toggle register enables the AXI clock gate (``sg13g2_slgcp_1``) e
 cycle, so ``clk_axi`` rises on edges 1, 3, 5 and so on of ``clk_core`` and stays in phase
 with it. Paths between ``clk_core`` and ``clk_axi`` are synchronous. ``axi_phase`` is the
 toggle register itself. In scan mode the gate's test enable passes every ``clk_core``
-edge. The AXI clock gate is the block's only clock gate. Registers that load rarely, such
-as the template rows, the FIFO entries and the region tallies, use enables, so that no
-register clocked by a gated clock takes data launched by the same edge of its ungated
-source. Only the video FIFOs' Gray pointers, their reset requests and the reset pins cross
+edge. Registers that load rarely sit behind data clock gates of their own (Clock gating).
+Only the video FIFOs' Gray pointers, their reset requests and the reset pins cross
 between asynchronous clocks, each through a two-flop synchronizer.
 
 The modes are ``func`` and ``shift``, with ``scan_mode`` and ``scan_en`` held by case
@@ -377,6 +375,170 @@ placement: chains 0 to 6 hold the ``clk_core`` and ``clk_axi`` registers and cha
 ``clk_video`` registers, so no chain crosses a clock, and no chain ends on a synchronizer's
 first stage. ``scan_out`` is gated by ``scan_mode``.
 
+Clock gating
+------------
+
+Every group of registers that loads rarely is clocked through a data clock gate, an
+``ofm_clock_gate`` wrapper on ``sg13g2_slgcp_1``. The gate's enable is exactly the load
+condition that the group's registers had as enables in release 1.1, so they load on the
+same cycles. Where the registers have an asynchronous reset, the enable also holds while
+that reset is low, so that they see clock edges in reset. The test enable is
+``scan_mode``, so every gate passes the clock in scan mode. A gated register takes
+data from ungated registers of the same clock edge. That is a hold relation between two
+leaves of one balanced tree (Clock tree), and the routed hold repair covers what the
+balance leaves.
+
+The shares below count the cycles on which each gate's enable is high, against the
+cycles of its own clock and of ``clk_core``, in the sustained workload (run G1, ``make
+gate-activity``: 940,559 core cycles). The registers are the synthesized flip-flops that
+each gate clocks (run R9). Every gate sits in its unit's area of the floorplan, and the
+layout gives each group of at most 8 of its registers a copy of the gate beside them
+(Clock tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Registers
+     - Load condition
+     - Share of its clock
+     - Gate copies and place
+   * - template rows
+     - 16
+     - 1,024
+     - the row's capture in the loading buffer
+     - 0.19%
+     - 173, upper band west
+   * - live FIFO entries
+     - 16
+     - 288
+     - a beat written at the entry's pointer (``clk_video``)
+     - 1.21% (0.77% of core cycles)
+     - 64, west end of the upper band
+   * - previous FIFO entries
+     - 16
+     - 288
+     - the same
+     - 1.21% (0.77% of core cycles)
+     - 64, northwest of the lane band
+   * - FIFO heads and read pointers, each FIFO
+     - 2
+     - 18 and 10
+     - a head load
+     - 12.2%
+     - 7, beside their FIFO's reader
+   * - line-writer beat, line and hold counters
+     - 6
+     - 10, 9 and 10 a stream
+     - a beat taken or a flush; a row end or a flush; a held start of frame
+     - 12.2%, 0.04%, 0.0001%
+     - 12, between the lane and upper bands
+   * - line-writer packing
+     - 6
+     - 16 each
+     - a beat taken at its place in the word
+     - 3.06%
+     - 22, north of the lane band and in the upper band
+   * - line-writer words (live, previous)
+     - 2
+     - 75, 76
+     - the fourth beat of a word
+     - 3.06%
+     - 36, upper band and north of the lane band
+   * - lane best and second best
+     - 32
+     - 19 and 14 a lane
+     - the end of a pass that improves on them
+     - 1.58%, 2.73%
+     - 97, lane band
+   * - pass descriptions, each lane group
+     - 4
+     - 10 or 11
+     - a pass's last row, when valid
+     - 12.2%
+     - 8, lane band
+   * - merge total
+     - 1
+     - 37
+     - a lane pair read
+     - 3.06%
+     - 8, gap between banks 6 and 7
+   * - vote thresholds
+     - 1
+     - 75
+     - a frame start
+     - 0.0001%
+     - 18, east end
+   * - vote stages 1 and 2, region votes
+     - 3
+     - 72, 105, 48
+     - a block result, its count, its region's vote
+     - 0.38%
+     - 57, upper band
+   * - region tallies
+     - 12
+     - 45 each
+     - a count in the region, a flush or a verdict
+     - 0.03%
+     - 112, northeast
+   * - verdict words
+     - 1
+     - 512
+     - a verdict
+     - 0.0001%
+     - 65, northeast
+   * - log counts, frame and address
+     - 4
+     - 8, 12, 38, 8
+     - a stored entry, an outlier, a verdict, a RAM access
+     - 0.0001% or less
+     - 12, upper band east
+   * - scheduler block, next row, times and counts
+     - 8
+     - 12 to 16
+     - a block start, a row's last block, a measurement, a verdict, a frame pair, an abort
+     - 0.38% or less
+     - 16, upper band east
+   * - predictor sample, rejects, calibration, pending block
+     - 4
+     - 49, 8, 97, 13
+     - a good sample, a rejected one, a frame start, a block start
+     - 0.38% or less
+     - 30, east end
+   * - predictor engine, divider, denominator, flow
+     - 4
+     - 174, 92, 24, 24
+     - the states that load each
+     - 15.9%, 11.0%, 6.0%, 0.38%
+     - 57, east of the lane band
+
+The groups of eight or more registers that load on fewer than a quarter of the cycles and
+stay on enables are the AXI register map's settings (149 registers, loaded on 0.0002% of
+the ``clk_axi`` cycles) and its read data (32, 7.7%). They are clocked by ``clk_axi``,
+behind the AXI clock gate, and a second gate level put the AXI registers about 0.5 ns
+later than the rest of the tree in run R10, whose balanced tree then reached 3.13 ns
+against the 3.0 ns limit. The lanes' accumulators (98%), the block timer (99%), the
+template's written flags and the FIFO write pointers (every cycle) load too often to gain
+from a gate.
+
+The enables of the lanes' best and second-best gates and of the pass-description gates
+follow the fetch stall, which empties a slot of the pipeline (Pipeline and stall). Their
+clock-gating setup slack at the slow corner is reported apart by ``make gating-timing``.
+
+Size
+----
+
+The requirements estimate about 32,000 cells from the lane count. The first synthesis of
+the gated RTL (run R9) holds 33,381 cells at 16 lanes, 976 of them buffers and 2 ties,
+with 8,183 registers and 142 clock gates (141 data clock gates and the AXI clock gate),
+in 644,840 um\ :sup:`2` of standard cells. A lane synthesized alone was about 930 cells
+in run R1, and its two gates now replace 33 of its multiplexers, so the 16 lanes hold
+about 14,400 cells and the rest of the block, which the lane count does not change, about
+19,000. The planned size is therefore 33,400 cells at 16 lanes. 12 lanes, the fewest that
+the requirements accept, would hold about 29,800. Without the data clock gates (run R4)
+every gated register needs a multiplexer of its own, and the block held 42,612 cells.
+
 Floorplan
 ---------
 
@@ -384,9 +546,9 @@ The 13 macros cover 12 x 784.48 x 191.34 + 784.48 x 118.78 = 1.894 mm\ :sup:`2`.
 is sized so that the synthesized standard cells (before scan replacement, without taps or
 fill) and the macros fill 52% of it, with an aspect ratio of 1.5. The plan's estimate of
 0.63 mm\ :sup:`2` of cells gives a core of about 2,700 by 1,800 um, and the flow computes
-the outline from each synthesis. The synthesis of run R4 gave 0.720 mm\ :sup:`2` of
-cells, so (0.720 + 1.894) / 0.52 = 5.03 mm\ :sup:`2` and a core of 2,746.56 by
-1,829.52 um. From south to north:
+the outline from each synthesis. The synthesis of run R9 gave 0.645 mm\ :sup:`2` of
+cells, so (0.645 + 1.894) / 0.52 = 4.88 mm\ :sup:`2` and a core of 2,706.24 by
+1,803.06 um, in a die of 2,726.40 by 1,825.74 um. From south to north:
 
 .. list-table::
    :header-rows: 1
@@ -450,10 +612,24 @@ about 3.6 ns, which misses the 3.0 ns insertion limit. A placed trunk of strong 
 therefore runs from the southwest corner up the west channel and east along the lane band
 and the upper band. Three taps hang on the lane band's spine and two on the upper band's,
 each at the median of an equal share of its band's registers, and every register goes to
-the nearest tap of its band. The AXI clock gate sits at the end of the upper spine, at the
+the nearest tap of its band. The bands divide at the south edge of row B, so that no tap's
+tree crosses the macro rows. The AXI clock gate sits at the end of the upper spine, at the
 median of its registers. The tree builder works only below the taps and the gate. Each
 macro's clock pin has a buffer of its own beside the pin, fed from the trunk ahead of the
 nearest tap.
+
+A gated register waits for its gate as well. The registers of each data clock gate are
+therefore split into groups of at most 8 within 150 um, and each group gets a copy of the
+gate at its median, with the gate's clock, enable and test enable, and one
+``sg13g2_buf_4`` behind the copy drives the group, so that a gated register ends only the
+gate's and the buffer's delay, about 0.25 ns, behind its gate's clock pin. The gates hang
+on taps of their own, one beside each register tap and fed from the trunk ahead of it. The
+tree builder gets the gates' taps but not the nets behind the gates, sees each gate's
+delay, and balances the gated registers against the others. A single gate with a tree of
+its own below it put its registers 0.4 to 0.5 ns behind the rest, and the tree, balanced
+to them, reached 3.13 ns. Trees of their own behind the copies took 5,800 clock cells and
+ended 0.2 ns later, and a copy without its buffer gave its registers a 244 ps clock edge
+at the typical corner, over sign-off's 150 ps (run R10).
 
 The taps lie at different depths of the trunk, so after the tree is built the balance step
 puts buffers ahead of the earlier taps until the mean arrival at each tap's registers is
@@ -468,7 +644,7 @@ finding 8) and keeps the spread within the skew limit.
      - Slow-corner budget
    * - trunk
      - 1.8 ns
-   * - AXI clock gate
+   * - AXI clock gate or data clock gate
      - 0.3 ns
    * - leaf tree
      - 0.8 ns
@@ -561,7 +737,9 @@ and bounds the cells added or moved.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b4f6be0, the last change to ``rtl/``, after the first full
-layout and sign-off pass called for no change in it. A later change to the RTL needs a
-reason from a report, a review or a failing test, and that reason is recorded in the
-design review.
+The RTL is frozen at commit 847dc7c, the last change to ``rtl/``. The first freeze, at
+commit b4f6be0 after the first full layout and sign-off pass, was lifted for one change:
+the data clock gates (Clock gating), whose reasons were the size of release 1.1 (42,612
+cells against the planned 32,000, run R4) and the clock power of its workload (15.3 of
+80.2 mW in run P1). A later change to the RTL needs a reason from a report, a review or a
+failing test, and that reason is recorded in the design review.

@@ -6,9 +6,9 @@ column gives the failing paths or report lines, the diagnosis and the fix. Slack
 the slow corner (1.08 V, 125 C) with the locked uncertainty, 5% derates and scan flops,
 on wire estimates, so it is an estimate until the layout is routed and extracted. The
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
-both modes and every corner. ``signoff.csv`` holds the figures of S3 for the base and those of
-the ECO revision (E3) from the record run of release 1.1 (``make record-eco``), written by
-``signoff run --record``, which later runs are compared with. The
+both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
+its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
+runs are compared with. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -195,6 +195,76 @@ them.
      - 0
      - 943,288
      - eco
+   * - R9
+     - 847dc7c
+     - synthesis of the gated RTL
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 644,840
+     - clock-gating
+   * - G1
+     - 847dc7c
+     - load shares of the clock gates on the workload
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock-gating
+   * - P1
+     - 4983d78 (release 1.1)
+     - sign-off power alone on release 1.1's base layout, 80.239 mW
+     -
+     -
+     -
+     -
+     -
+     - 943,288
+     - clock-gating
+   * - R10
+     - 847dc7c
+     - final layout with data clock gates, gate copies and gate taps (trunk c83bc6e)
+     - 1.086 routed, extracted by the router
+     - 0
+     - 260 routed hold cells, 0.090 ns left
+     - 16 tracks on 15 edges
+     - 0
+     - 902,111
+     - clock-gating
+   * - E4
+     - 847dc7c
+     - ECO on R10
+     - routed repair found nothing to do
+     - 0
+     -
+     - none on the rerouted nets
+     - 0
+     - 902,111
+     - clock-gating
+   * - S7
+     - 847dc7c
+     - whole sign-off of R10 with --record, SIGNOFF OPEN on the die-area goal alone
+     - 1.031
+     - 0
+     - 0.030 (func and shift, fast)
+     -
+     - 0
+     - 902,111
+     - clock-gating
+   * - S8
+     - 847dc7c
+     - whole sign-off of E4 with --record, SIGNOFF OPEN on the die-area goal alone
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     -
+     - 0
+     - 902,111
+     - clock-gating
    * - F1
      - trial synthesis
      - global route
