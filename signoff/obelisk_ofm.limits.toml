@@ -91,8 +91,8 @@ figure = "bench_block_cycles"
 max = 280
 
 # Outline: the synthesized cells and the 13 macros fill 52% of the core at 1.5:1
-# (720,389 + 1,894,409 um2 at RTL freeze), so the die is about 5.125 mm2
+# (644,840 + 1,894,409 um2 at the clock-gated RTL freeze), so the die is about 4.978 mm2
 [[goal]]
 figure = "die_area_um2"
-min = 5100000
-max = 5150000
+min = 4950000
+max = 5005000
