@@ -86,8 +86,10 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 CLOCK_CHECK_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl) RUN_LOG_NAME_STEM=clock_tree
 
-GATING_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/gating_timing.tcl) RUN_LOG_NAME_STEM=gating_$$stage.$$mode.$$corner \
-  GATING_STAGE=$$stage GATING_MODE=$$mode GATING_CORNER=$$corner GATING_OUT=$(abspath $(GATING_DIR))/$$stage.$$mode.$$corner.tsv
+# Clock gate timing of one case; the shell sets revision (the flow variant), mode, corner, sdc, spef and out
+GATING_RUN = $(FLOW_MAKE) FLOW_VARIANT=$$revision run RUN_SCRIPT=$(abspath scripts/gating_timing.tcl) \
+  RUN_LOG_NAME_STEM=gating_$$(basename $$out .tsv) GATING_REVISION=$$revision GATING_STAGE=6_final \
+  GATING_MODE=$$mode GATING_CORNER=$$corner GATING_SDC=$$sdc GATING_SPEF=$$spef GATING_OUT=$$out
 
 PLACED_TIMING_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing
 
