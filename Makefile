@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all pin-tables gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -161,6 +161,28 @@ picture-eco: $(ECO_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_pi
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_ECO_DEF) LAYOUT_PNG=doc/figures/layout_eco.png \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
+# Pin tables of the integration notes against each revision's delivered abstract
+# Every signal pin of the LEF must stand in the revision's table with its direction, edge, layer, centre and
+# width, and the table may name no other. A copy of each abstract with one pin moved by a pin pitch must fail.
+PIN_TABLE_DIR := $(BUILD)/pin_tables
+PIN_TABLE_REVISIONS := base:base:clk_core:104.160:106.080 ECO:eco:vm_valid:2544.000:2545.920
+
+pin-tables: $(VIEW_WORK_base)/layout.done $(VIEW_WORK_eco)/layout.done doc/integration.rst scripts/pin_table.py
+	rm -rf $(PIN_TABLE_DIR)
+	mkdir -p $(PIN_TABLE_DIR)
+	for entry in $(PIN_TABLE_REVISIONS); do \
+	  IFS=: read -r title revision pin noted moved <<< "$$entry"; \
+	  lef=$(VIEWS_DIR)/$$revision/$(DESIGN).lef; \
+	  python3 scripts/pin_table.py check $$title doc/integration.rst $$lef; \
+	  awk -v pin=$$pin '$$1 == "PIN" {move = ($$2 == pin)} move && $$1 == "RECT" {$$2 += 1.92; $$4 += 1.92; move = 0} {print}' \
+	    $$lef > $(PIN_TABLE_DIR)/$$revision.moved.lef; \
+	  ! python3 scripts/pin_table.py check $$title doc/integration.rst $(PIN_TABLE_DIR)/$$revision.moved.lef \
+	    > $(PIN_TABLE_DIR)/$$revision.moved.log; \
+	  grep "pin_table: FAIL $$title: $$pin: centre $$noted um in the notes, $$moved um in the abstract" \
+	    $(PIN_TABLE_DIR)/$$revision.moved.log; \
+	done
+	@echo "pin-tables: both tables match their abstracts, both moved pins fail"
+
 # Continuous integration, in order
 # The sign-off groups on the RTL, the flow through global placement, the floorplan and scan check and its broken
 # inputs, the early sign-off run on the placed design and the equivalence proof of the placed netlist. The final
@@ -173,11 +195,13 @@ ci:
 
 # The project's own checks
 # These measure what sign-off does not: the reference model, lint, floorplan and scan targets, clock insertion
-# delay and skew, the scan shift through every chain, the control outputs after reset, the ECO's constraints and
-# the hand-off views against the layout and sign-off.
+# delay and skew, the scan shift through every chain, the control outputs after reset, the ECO's constraints, the
+# hand-off views against the layout and sign-off, the integration notes' pin tables against the abstracts, the
+# clock gates' load shares, their timing in both revisions and the workload power by group. The last two read
+# the whole sign-off runs.
 OWN_CHECKS := model-check rtl-lint check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults \
   eco-budgets eco-sdc-check clock-check-eco scan-shift-eco x-check-eco sdc-views-check sdc-views-timing \
-  model-check-views
+  model-check-views pin-tables gate-activity gate-activity-faults gating-timing power-groups
 
 own-checks:
 	@failed=""; \
@@ -200,30 +224,59 @@ signoff-run-eco: $(ECO_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/eco/power_so
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES)
 
 # Clock gate timing
-# The enable checks of the data clock gates and the paths from free to gated registers, in both modes at the
-# slow and fast corners, on the final layout.
+# The enable checks of the data clock gates and the paths from free to gated registers, in both revisions and
+# modes at the slow and fast corners, on the final layout with the parasitics of the revision's whole sign-off
+# run, which must have run. A case fails on a negative slack or where a figure has no timed path. Constraints
+# with 1 ns of hold uncertainty, and constraints that take every path to the gates' pins out of timing, must fail.
 GATING_DIR := $(BUILD)/gating
+GATING_SDC_base := $(abspath constraints)
+GATING_SDC_eco := $(abspath constraints/eco)
+GATING_SIGNOFF_base := $(abspath $(BUILD))/signoff/$(DESIGN)
+GATING_SIGNOFF_eco := $(abspath $(BUILD))/signoff/$(DESIGN)_eco
+GATING_CORNER_slow := slow_1p08V_125C
+GATING_CORNER_fast := fast_1p32V_m40C
 
-gating-timing: $(FLOW_RESULTS)/6_final.gds scripts/gating_timing.tcl
+# One case: revision $(1), mode $(2), corner $(3), constraints $(4), figures $(5)
+gating_case = revision=$(1) mode=$(2) corner=$(3) sdc=$(4) \
+  spef=$(GATING_SIGNOFF_$(1))/parasitics/$(GATING_CORNER_$(3)).spef out=$(abspath $(5)).tsv; \
+  $(GATING_RUN) > $(5).log 2>&1
+
+gating-timing: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds scripts/gating_timing.tcl
 	rm -rf $(GATING_DIR)
-	mkdir -p $(GATING_DIR)
-	for stage in 6_final; do \
-	  for mode in func shift; do \
-	    for corner in slow fast; do \
-	      $(GATING_RUN) > $(GATING_DIR)/$$stage.$$mode.$$corner.log 2>&1 || { tail -3 $(GATING_DIR)/$$stage.$$mode.$$corner.log; exit 1; }; \
-	      grep '^gating_timing:' $(GATING_DIR)/$$stage.$$mode.$$corner.log; \
-	    done; \
-	  done; \
-	done
+	mkdir -p $(GATING_DIR)/faults
+	$(foreach revision,base eco,$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  { $(call gating_case,$(revision),$(mode),$(corner),$(GATING_SDC_$(revision))/$(mode).sdc,$(GATING_DIR)/$(revision).$(mode).$(corner)) \
+	    || { grep -h 'gating_timing:' $(GATING_DIR)/$(revision).$(mode).$(corner).log || tail -3 $(GATING_DIR)/$(revision).$(mode).$(corner).log; \
+	         echo "gating-timing: FAIL $(revision) $(mode) $(corner)"; exit 1; }; }; \
+	  grep -h '^gating_timing:' $(GATING_DIR)/$(revision).$(mode).$(corner).log;)))
 	cat $(GATING_DIR)/*.tsv > $(GATING_DIR)/gating.tsv
+	printf 'source %s\nset_clock_uncertainty -hold 1.0 [all_clocks]\n' $(GATING_SDC_base)/func.sdc > $(GATING_DIR)/faults/hold.sdc
+	printf 'source %s\nset_false_path -to [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *]]\n' \
+	  $(GATING_SDC_base)/func.sdc > $(GATING_DIR)/faults/no_gate.sdc
+	! { $(call gating_case,base,func,fast,$(abspath $(GATING_DIR))/faults/hold.sdc,$(GATING_DIR)/faults/hold); }
+	grep 'gating_timing: FAIL negative slack: gating_hold' $(GATING_DIR)/faults/hold.log
+	! { $(call gating_case,base,func,fast,$(abspath $(GATING_DIR))/faults/no_gate.sdc,$(GATING_DIR)/faults/no_gate); }
+	grep 'gating_timing: FAIL no timed path for gating_setup' $(GATING_DIR)/faults/no_gate.log
+	@echo "gating-timing: 8 cases passed, both broken constraints fail"
 
 # Workload power by group
 # Sign-off's power of each instance on the workload, by clock network, registers, combinational logic and
-# macros, for both revisions; run after make signoff-runs.
+# macros, for both revisions, from their whole sign-off runs, which must have run. It fails where the groups
+# miss sign-off's total by more than 0.1%. A copy of the base run that leaves out one SRAM instance must fail.
+POWER_GROUPS_DIR := $(BUILD)/power_groups
+
 power-groups:
-	mkdir -p $(BUILD)/power_groups
-	python3 scripts/power_groups.py --run base $(BUILD)/signoff/obelisk_ofm $(FLOW_RESULTS)/6_final.def \
-	  --run eco $(BUILD)/signoff/obelisk_ofm_eco $(ECO_RESULTS)/6_final.def --out $(BUILD)/power_groups/power_groups.tsv
+	rm -rf $(POWER_GROUPS_DIR)
+	mkdir -p $(POWER_GROUPS_DIR)/faults/short/power
+	python3 scripts/power_groups.py --run base $(BUILD)/signoff/$(DESIGN) $(FLOW_RESULTS)/6_final.def \
+	  --run eco $(BUILD)/signoff/$(DESIGN)_eco $(ECO_RESULTS)/6_final.def --out $(POWER_GROUPS_DIR)/power_groups.tsv
+	cp $(BUILD)/signoff/$(DESIGN)/report.json $(POWER_GROUPS_DIR)/faults/short/
+	awk -F'\t' 'NR > 1 && !left && $$2 ~ /^RM_IHPSG13_/ {left = 1; next} {print} END {exit !left}' \
+	  $(BUILD)/signoff/$(DESIGN)/power/instances.tsv > $(POWER_GROUPS_DIR)/faults/short/power/instances.tsv
+	! python3 scripts/power_groups.py --run base $(POWER_GROUPS_DIR)/faults/short $(FLOW_RESULTS)/6_final.def \
+	  --out $(POWER_GROUPS_DIR)/faults/short.tsv > $(POWER_GROUPS_DIR)/faults/short.log 2>&1
+	grep 'power_groups: FAIL base: the groups add up to' $(POWER_GROUPS_DIR)/faults/short.log
+	@echo "power-groups: both revisions add up to sign-off's total, the short copy fails"
 
 # Both whole sign-off runs side by side
 # Most of a run is the single-threaded part of the rule decks, so two runs take little longer than one.

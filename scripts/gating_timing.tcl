@@ -1,31 +1,34 @@
 # Clock gate timing
 
-# Run it in the flow's environment (make run RUN_SCRIPT=...), one session for each mode and corner:
-# GATING_MODE (func or shift), GATING_CORNER (slow or fast), GATING_STAGE (a database in the results folder)
-# and GATING_OUT (a file for the figures). It reads the parasitics that the flow extracted beside the
-# database. The constraints are sign-off's, with scan_en held.
+# Run it in the flow's environment (make run RUN_SCRIPT=...), one session for each revision, mode and corner:
+# GATING_REVISION (a name for the figures), GATING_MODE (func or shift), GATING_CORNER (slow or fast), GATING_STAGE (a database in the results folder
+# of the flow variant), GATING_SDC (the revision's sign-off constraints of the mode), GATING_SPEF (sign-off's
+# parasitics of the corner) and GATING_OUT (a file for the figures). It fails where a figure has no timed
+# path or a negative slack.
 proc fail {message} {
-  puts "gating_timing: ERROR $message"
+  puts "gating_timing: FAIL $message"
   exit 1
 }
 
-foreach name {GATING_MODE GATING_CORNER GATING_STAGE GATING_OUT} {
-  if {![info exists ::env($name)]} {
+foreach name {GATING_REVISION GATING_MODE GATING_CORNER GATING_STAGE GATING_SDC GATING_SPEF GATING_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
+set revision $::env(GATING_REVISION)
 set mode $::env(GATING_MODE)
 set corner $::env(GATING_CORNER)
 set stage $::env(GATING_STAGE)
-set sdc [file normalize [file join [file dirname [info script]] .. constraints $mode.sdc]]
+set sdc $::env(GATING_SDC)
+set parasitics $::env(GATING_SPEF)
 set design $::env(RESULTS_DIR)/$stage.odb
-foreach file [list $design $sdc] {
+foreach file [list $design $sdc $parasitics] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
 }
 
-# Read one corner and the design
+# Read one corner, the design and sign-off's parasitics of that corner
 switch $corner {
   slow {set libraries $::env(SLOW_LIB_FILES)}
   fast {set libraries $::env(FAST_LIB_FILES)}
@@ -36,17 +39,17 @@ foreach library $libraries {
 }
 read_db $design
 source $::env(PLATFORM_DIR)/setRC.tcl
-set parasitics $::env(RESULTS_DIR)/$stage.spef
-if {![file readable $parasitics]} {
-  fail "cannot read $parasitics"
+if {[catch {read_spef $parasitics} message]} {
+  fail "cannot read the parasitics: $message"
 }
-read_spef $parasitics
 
 # Read sign-off's constraints of the mode
 # The flow leaves scan_en free; the sign-off modes hold it.
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
-read_sdc $sdc
+if {[catch {read_sdc $sdc} message]} {
+  fail "cannot read $sdc: $message"
+}
 
 # Sort the gates and the registers
 # A register is gated when its clock, through buffers and inverters, comes from a data clock gate.
@@ -113,7 +116,7 @@ if {[llength $gate_pins] == 0 || [llength $stall_gate_pins] == 0 || [llength $ga
     || [llength $free_clock_pins] == 0} {
   fail "found [llength $gate_pins] gates, [llength $gated_clock_pins] gated and [llength $free_clock_pins] other registers"
 }
-puts "gating_timing: $mode $corner $stage: [llength $gate_pins] data clock gates,\
+puts "gating_timing: $revision $mode $corner: [llength $gate_pins] data clock gates,\
   [llength $gated_clock_pins] gated and [llength $free_clock_pins] other registers"
 
 # Worst slack and its path end, or none where nothing is timed
@@ -136,6 +139,7 @@ proc worst {arguments} {
 # The lanes' best and second-best gates and the pass-description gates take enables that the fetch stall
 # reaches, so their setup check is given apart.
 set out [open $::env(GATING_OUT) w]
+set misses {}
 foreach {figure arguments} [list \
   gating_setup [list -to $gate_pins -path_delay max] \
   gating_hold [list -to $gate_pins -path_delay min] \
@@ -143,11 +147,18 @@ foreach {figure arguments} [list \
   free_to_gated_hold [list -from $free_clock_pins -to $gated_data_pins -path_delay min] \
   free_to_gated_setup [list -from $free_clock_pins -to $gated_data_pins -path_delay max]] {
   lassign [worst $arguments] slack start end
-  if {$slack eq "none" && [string match *gating_* $figure]} {
+  if {$slack eq "none"} {
     close $out
     fail "no timed path for $figure"
   }
-  puts [format "gating_timing: %-20s %s %s %s ns, %s to %s" $figure $mode $corner $slack $start $end]
-  puts $out [join [list $stage $mode $corner $figure $slack $start $end] \t]
+  puts [format "gating_timing: %-20s %s %s %s %s ns, %s to %s" $figure $revision $mode $corner $slack $start $end]
+  puts $out [join [list $revision $mode $corner $figure $slack $start $end] \t]
+  if {$slack < 0} {
+    lappend misses "$figure $slack ns"
+  }
 }
 close $out
+if {[llength $misses] > 0} {
+  fail "negative slack: [join $misses {, }]"
+}
+puts "gating_timing: PASS $revision $mode $corner"
