@@ -262,7 +262,7 @@ gating-timing: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds scripts/ga
 # Workload power by group
 # Sign-off's power of each instance on the workload, by clock network, registers, combinational logic and
 # macros, for both revisions, from their whole sign-off runs, which must have run. It fails where the groups
-# miss sign-off's total by more than 0.1%. A copy of the base run that leaves out one SRAM instance must fail.
+# miss sign-off's total by more than 0.1%. A copy of the base run without its instance of the most power must fail.
 POWER_GROUPS_DIR := $(BUILD)/power_groups
 
 power-groups:
@@ -271,8 +271,11 @@ power-groups:
 	python3 scripts/power_groups.py --run base $(BUILD)/signoff/$(DESIGN) $(FLOW_RESULTS)/6_final.def \
 	  --run eco $(BUILD)/signoff/$(DESIGN)_eco $(ECO_RESULTS)/6_final.def --out $(POWER_GROUPS_DIR)/power_groups.tsv
 	cp $(BUILD)/signoff/$(DESIGN)/report.json $(POWER_GROUPS_DIR)/faults/short/
-	awk -F'\t' 'NR > 1 && !left && $$2 ~ /^RM_IHPSG13_/ {left = 1; next} {print} END {exit !left}' \
-	  $(BUILD)/signoff/$(DESIGN)/power/instances.tsv > $(POWER_GROUPS_DIR)/faults/short/power/instances.tsv
+	line=$$(awk -F'\t' 'NR > 1 && $$3 + $$4 + $$5 > most {most = $$3 + $$4 + $$5; line = NR} END {print line + 0}' \
+	  $(BUILD)/signoff/$(DESIGN)/power/instances.tsv); \
+	test $$line -gt 1; \
+	awk -v line=$$line 'NR != line' $(BUILD)/signoff/$(DESIGN)/power/instances.tsv \
+	  > $(POWER_GROUPS_DIR)/faults/short/power/instances.tsv
 	! python3 scripts/power_groups.py --run base $(POWER_GROUPS_DIR)/faults/short $(FLOW_RESULTS)/6_final.def \
 	  --out $(POWER_GROUPS_DIR)/faults/short.tsv > $(POWER_GROUPS_DIR)/faults/short.log 2>&1
 	grep 'power_groups: FAIL base: the groups add up to' $(POWER_GROUPS_DIR)/faults/short.log
