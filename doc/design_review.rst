@@ -242,8 +242,9 @@ release 1.1 (runs R1, R4 and S4) as its cases.
      - The tree balances gated and ungated registers together, and the routed hold repair
        covers what the balance leaves.
      - The worst hold from free to gated registers at the fast corner is -0.012 ns before
-       the routed repair and 0.019 ns after it (runs record clock-gating), and 0.112 ns in
-       ``make gating-timing``. Sign-off's hold slack in S7.
+       the routed repair and 0.019 ns after it (runs record clock-gating), and 0.109 ns in
+       ``make gating-timing`` on sign-off's parasitics of release 1.2. Sign-off's hold
+       slack in S7 and S8 and in the whole runs of release 1.2.
    * - A gate with its own tree below it puts its registers 0.4 to 0.5 ns behind the rest,
        and the tree builder, which balances each tap's tree to its latest register, then
        reaches 3.13 ns against the 3.0 ns limit.
@@ -269,11 +270,12 @@ release 1.1 (runs R1, R4 and S4) as its cases.
        corner.
      - low
      - None needed beyond the layout.
-     - ``make gating-timing``: the setup slack of those enables is 2.700 ns at the slow
-       corner in the functional mode.
+     - ``make gating-timing`` on sign-off's parasitics of release 1.2: the setup slack of
+       those enables is 2.447 ns at the slow corner in the functional mode.
    * - The locked die-area band (5.10 to 5.15 mm2) is the outline of the ungated netlist,
        so the smaller block fails it.
      - low
-     - The die area of both revisions stands in ``signoff/pending`` with its reason until
-       the band moves at release 1.2.
-     - Sign-off ``goals`` in S7 and S8 (open, pending).
+     - The die area of both revisions stood in ``signoff/pending`` with its reason until
+       the locked band moved to 4.95 to 5.005 mm2 at release 1.2.
+     - Sign-off ``goals`` in S7 and S8 (open, pending), and in the whole runs of release
+       1.2 (passed, nothing pending).

@@ -708,8 +708,12 @@ floorplan check holds the outline, the 52% starting utilization, the macro rows 
 channels, the pins and the scan chains to this page. The clock check measures the
 insertion delay and skew of the final layout. The scan shift simulation traces every
 chain in the final netlist and shifts a random pattern through it, and the four-state
-simulation of the final netlist finds every control output known after reset. Each of
-these is shown failing on broken inputs.
+simulation of the final netlist finds every control output known after reset. The
+clock gates' load shares are measured on the workload, their enable checks and the paths
+from free to gated registers are timed in both revisions on sign-off's parasitics, and
+sign-off's workload power is split by group and held to its total. The integration notes'
+pin tables are held to each revision's abstract. Each of these is shown failing on broken
+inputs.
 
 ECO revision
 ------------
