@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all pin-tables gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -183,6 +183,101 @@ pin-tables: $(VIEW_WORK_base)/layout.done $(VIEW_WORK_eco)/layout.done doc/integ
 	done
 	@echo "pin-tables: both tables match their abstracts, both moved pins fail"
 
+# Scan chain views
+# Each revision's chains, traced through its delivered netlist, as a DEF with only the SCANCHAINS section:
+# ports, clock, length, and the flops in shift order with their scan input and output pins. The check traces
+# the netlist again and fails on any difference from the view. A copy of each view with flops 100 and 101 of
+# chain 3 swapped must fail.
+SCAN_VIEW_CHAIN := 3
+SCAN_VIEW_SWAP := 100
+
+$(VIEWS_DIR)/%/$(DESIGN)_scan.def: $(VIEWS_DIR)/%/work/layout.done scripts/scan_view.py scripts/scan_chains.py
+	python3 scripts/scan_view.py write $(VIEWS_DIR)/$*/$(DESIGN).v --view $@ --models $(CELL_MODELS) --revision $* \
+	  > $(VIEWS_DIR)/$*/work/scan_view.log 2>&1 || { tail -3 $(VIEWS_DIR)/$*/work/scan_view.log; exit 1; }
+	grep scan_view: $(VIEWS_DIR)/$*/work/scan_view.log
+
+scan-views: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS_DIR)/$(revision)/$(DESIGN)_scan.def)
+
+views: scan-views
+
+scan-views-check: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS_DIR)/$(revision)/$(DESIGN)_scan.def)
+	for revision in $(VIEW_REVISIONS); do \
+	  work=$(VIEWS_DIR)/$$revision/work; \
+	  check="python3 scripts/scan_view.py check $(VIEWS_DIR)/$$revision/$(DESIGN).v --models $(CELL_MODELS) --revision $$revision"; \
+	  $$check --view $(VIEWS_DIR)/$$revision/$(DESIGN)_scan.def > $$work/scan_check.log 2>&1 \
+	    || { grep FAIL $$work/scan_check.log | head -5; echo "scan-views-check: FAIL $$revision view"; exit 1; }; \
+	  grep "scan_view: $$revision: PASS" $$work/scan_check.log; \
+	  awk -v chain=chain_$(SCAN_VIEW_CHAIN) -v first=$(SCAN_VIEW_SWAP) \
+	    '$$1 == "-" {name = $$2; flop = -1} \
+	     name == chain && /\( IN / {flop++; if (flop == first) {held = $$0; next} if (flop == first + 1) {print; print held; next}} \
+	     {print}' $(VIEWS_DIR)/$$revision/$(DESIGN)_scan.def > $$work/scan_swapped.def; \
+	  if $$check --view $$work/scan_swapped.def > $$work/scan_swapped.log 2>&1; then \
+	    echo "scan-views-check: FAIL $$revision copy with two flops swapped passed"; exit 1; \
+	  fi; \
+	  grep -E "scan_view: $$revision: FAIL chain $(SCAN_VIEW_CHAIN): flop $(SCAN_VIEW_SWAP) is .+ in the view, .+ in the netlist" \
+	    $$work/scan_swapped.log; \
+	done
+	@echo "scan-views-check: both views match their netlists, both swapped copies fail"
+
+# Antenna figures of each revision's abstract against its routed layout
+# Every signal pin's figures are recounted from the routed DEF with the kit's technology, cell and SRAM
+# abstracts, and must equal the abstract's to the last printed digit. A copy of each abstract with the gate
+# area of one pin raised by 0.01 um2 must fail.
+PYTHON_EXE ?= python3
+ANTENNA_VIEWS_DIR := $(BUILD)/antenna_views
+ANTENNA_VIEWS_PIN := axi_araddr[10]
+ANTENNA_VIEWS_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+ANTENNA_VIEWS_RUN = $(PYTHON_EXE) scripts/antenna_views.py --tech $(ANTENNA_VIEWS_LEF)/sg13g2_tech.lef \
+  --cell $(ANTENNA_VIEWS_LEF)/sg13g2_stdcell.lef $(foreach macro,$(VIEW_MACROS),--cell $(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+antenna-views: $(foreach revision,$(VIEW_REVISIONS),$(VIEW_WORK_$(revision))/layout.done $(VIEW_RESULTS_$(revision))/6_final.def) \
+  scripts/antenna_views.py
+	rm -rf $(ANTENNA_VIEWS_DIR)
+	mkdir -p $(ANTENNA_VIEWS_DIR)
+	$(foreach revision,$(VIEW_REVISIONS), \
+	  $(ANTENNA_VIEWS_RUN) --label $(revision) --def $(VIEW_RESULTS_$(revision))/6_final.def $(VIEW_$(revision))/$(DESIGN).lef \
+	    > $(ANTENNA_VIEWS_DIR)/$(revision).log 2>&1 || { grep antenna_views: $(ANTENNA_VIEWS_DIR)/$(revision).log | tail -20; exit 1; }; \
+	  grep antenna_views: $(ANTENNA_VIEWS_DIR)/$(revision).log; \
+	  awk '$$1 == "PIN" {pin = $$2} pin == "$(ANTENNA_VIEWS_PIN)" && $$1 == "ANTENNAGATEAREA" {$$2 = sprintf("%.6f", $$2 + 0.01); $$0 = "    " $$0} {print}' \
+	    $(VIEW_$(revision))/$(DESIGN).lef > $(ANTENNA_VIEWS_DIR)/$(revision).changed.lef; \
+	  if $(ANTENNA_VIEWS_RUN) --label $(revision) --def $(VIEW_RESULTS_$(revision))/6_final.def $(ANTENNA_VIEWS_DIR)/$(revision).changed.lef \
+	    > $(ANTENNA_VIEWS_DIR)/$(revision).changed.log 2>&1; then \
+	    echo "antenna-views: FAIL $(revision) copy with a changed gate area was read cleanly"; exit 1; \
+	  fi; \
+	  grep -F 'antenna_views: FAIL $(revision): $(ANTENNA_VIEWS_PIN): ANTENNAGATEAREA' $(ANTENNA_VIEWS_DIR)/$(revision).changed.log;)
+	@echo "antenna-views: both abstracts match their routed layouts, both changed copies fail"
+
+# Stricter antenna deck on both layouts
+# A copy of the kit's antenna deck, made at run time, that excuses a gate only where a diode joins its net on
+# the same level. Both layouts run side by side, about 14 minutes each on one core. Every marker fails the
+# target. A small layout with an inverter input on a 100 um2 Metal1 plate must give markers first.
+ANTENNA_STRICT_DIR := $(BUILD)/antenna_strict
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_STRICT_LAYOUTS := base:$(FLOW_RESULTS)/6_final.gds eco:$(ECO_RESULTS)/6_final.gds
+antenna_deck = klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc -rd threads=2 -rd input=$(1) -rd topcell=$(2) \
+  -rd report=$(abspath $(ANTENNA_STRICT_DIR))/$(3).lyrdb > $(ANTENNA_STRICT_DIR)/$(3).log 2>&1
+
+antenna-strict: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds scripts/antenna_strict.py
+	rm -rf $(ANTENNA_STRICT_DIR)
+	mkdir -p $(ANTENNA_STRICT_DIR)
+	python3 scripts/antenna_strict.py deck $(ANTENNA_KIT_DECK) $(ANTENNA_STRICT_DIR)/strict.drc
+	$(PYTHON_EXE) scripts/antenna_strict.py fault $(ANTENNA_STRICT_DIR)/fault.gds
+	$(call antenna_deck,$(abspath $(ANTENNA_STRICT_DIR))/fault.gds,antenna_fault,fault) || { tail -3 $(ANTENNA_STRICT_DIR)/fault.log; exit 1; }
+	python3 scripts/antenna_strict.py report fault $(ANTENNA_STRICT_DIR)/fault.lyrdb --expect-markers | tail -2
+	start=$$SECONDS; \
+	for entry in $(ANTENNA_STRICT_LAYOUTS); do \
+	  { $(call antenna_deck,$${entry#*:},$(DESIGN),$${entry%%:*}) || echo "deck exit $$?" >> $(ANTENNA_STRICT_DIR)/$${entry%%:*}.log; } & \
+	done; \
+	wait; \
+	status=0; \
+	for entry in $(ANTENNA_STRICT_LAYOUTS); do \
+	  revision=$${entry%%:*}; \
+	  if grep -q '^deck exit' $(ANTENNA_STRICT_DIR)/$$revision.log; then tail -3 $(ANTENNA_STRICT_DIR)/$$revision.log; status=1; continue; fi; \
+	  python3 scripts/antenna_strict.py report $$revision $(ANTENNA_STRICT_DIR)/$$revision.lyrdb || status=1; \
+	done; \
+	echo "antenna-strict: both layouts in $$((SECONDS - start)) s"; \
+	exit $$status
+
 # Continuous integration, in order
 # The sign-off groups on the RTL, the flow through global placement, the floorplan and scan check and its broken
 # inputs, the early sign-off run on the placed design and the equivalence proof of the placed netlist. The final
@@ -196,12 +291,13 @@ ci:
 # The project's own checks
 # These measure what sign-off does not: the reference model, lint, floorplan and scan targets, clock insertion
 # delay and skew, the scan shift through every chain, the control outputs after reset, the ECO's constraints, the
-# hand-off views against the layout and sign-off, the integration notes' pin tables against the abstracts, the
-# clock gates' load shares, their timing in both revisions and the workload power by group. The last two read
-# the whole sign-off runs.
+# hand-off views against the layout and sign-off, the integration notes' pin tables, the antenna figures and the
+# scan chain views against the abstracts and netlists, the stricter antenna deck on both layouts, the clock gates'
+# load shares, their timing in both revisions and the workload power by group. The last two read the whole
+# sign-off runs.
 OWN_CHECKS := model-check rtl-lint check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults \
   eco-budgets eco-sdc-check clock-check-eco scan-shift-eco x-check-eco sdc-views-check sdc-views-timing \
-  model-check-views pin-tables gate-activity gate-activity-faults gating-timing power-groups
+  model-check-views pin-tables antenna-views scan-views-check antenna-strict gate-activity gate-activity-faults gating-timing power-groups
 
 own-checks:
 	@failed=""; \

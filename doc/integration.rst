@@ -32,8 +32,8 @@ folders, since both revisions are the same cell.
    * - ``obelisk_ofm.gds``
      - layout with the SRAM macros merged in
    * - ``obelisk_ofm.lef``
-     - abstract: signal pins at their shapes on Metal2 to Metal5, the supply straps as pins
-       on TopMetal1, and Metal1 to Metal5 blocked over the whole die
+     - abstract: signal pins at their shapes on Metal2 to Metal5 with their antenna figures,
+       the supply straps as pins on TopMetal1, and Metal1 to Metal5 blocked over the whole die
    * - ``obelisk_ofm_slow.lib``, ``obelisk_ofm_typ.lib``, ``obelisk_ofm_fast.lib``
      - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C, each
        written in a session with only its own corner loaded, with the clock tree propagated,
@@ -47,6 +47,9 @@ folders, since both revisions are the same cell.
      - the constraints of each mode, with every port delay resolved to a number
    * - ``obelisk_ofm_pins.csv``
      - every signal pin: name, direction, edge, layer, position along the edge and width
+   * - ``obelisk_ofm_scan.def``
+     - the scan chains: a DEF with only the SCANCHAINS section, giving each chain's ports,
+       clock and length and its flops in shift order with their scan input and output pins
 
 The SDC views stand alone. The project's own constraints compute each port delay at run
 time against the register nearest the mean clock arrival, which needs the routed block.
@@ -68,6 +71,49 @@ sign-off's slack. In both revisions all 189 paths agree within 28 ps at the slow
 and 26 ps at the fast corner (margin 30 ps), while the views of release 1.0 were off on all
 189, up to 133 ps optimistic. A copy that counts the AXI ports from the AXI clock itself
 must fail, and does, with up to 196 ps of credit.
+
+Antenna figures
+---------------
+
+Each signal pin of the abstract carries the antenna figures of the block's part of its net
+(LEF 5.8, ``ANTENNAMODEL OXIDE1``). The layout session counts them from the routed layout
+and replaces the figures that the abstract writer gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What it counts
+   * - ``ANTENNAPARTIALMETALAREA``, per routing layer
+     - metal of the whole net on that layer: wires, vias, the pin and the pins of the cells
+       on the net, merged on the layer
+   * - ``ANTENNAPARTIALCUTAREA``, per cut layer
+     - cuts of the whole net
+   * - ``ANTENNAGATEAREA``
+     - gate area of the cell inputs on the net, at the lowest layer on which the routed net
+       joins them to the pin, and applying to that layer and every layer above
+   * - ``ANTENNADIFFAREA``
+     - diffusion of the driver of an output, or of the antenna diodes on an input, given
+       the same way
+
+In both revisions, 148 inputs carry a gate area, 21 inputs a gate area and a diode's
+diffusion, and the 59 outputs their driver's diffusion, all with metal and cut areas. The 13
+unread inputs carry only the metal of the pin itself. No net joins part of its gates on a
+lower layer than the rest, so each pin has at most one gate area. Side areas are left out,
+since the kit's rules set no side-area ratio. The largest ratios inside the block
+(``ANTENNAMAXAREACAR``) are left out too, since the areas by layer and the gate area give
+them. Because the metal counts the whole net, a ratio formed from it below the gate's layer
+is an upper bound.
+
+Your antenna check must add the block's metal on each layer to the chip's metal that it
+joins to the pin on that layer, from the gate's layer up, and hold the sum to the kit's
+ratios: 200 cumulative on the metal layers and 20 on each cut layer, raised by the diffusion
+as the technology's tables allow. Several inputs without a diode already reach about 192 of
+the 200 on Metal5 inside the block (``scan_in[2]``, ``vid_live_valid``, ``vid_prev_valid``,
+``vid_prev_data[14]``; 13 inputs in the base revision and 17 in the ECO revision exceed
+150). Expect the chip's router to add a diode or a jumper next to these pins where its own
+wire on Metal5 or above joins them. These figures come from ``make antenna-views`` on the
+layouts of release 1.2, which recounts every figure from the routed DEF.
 
 Outline and pins
 ----------------
@@ -376,14 +422,158 @@ synchronized inside the block in each clock domain that they reset.
 Scan
 ----
 
-Every register is a scan flop on one of eight chains, the same in both revisions.
-Chains 0 to 6 shift on ``clk_core`` and hold 1,074 or 1,075 flops each; chain 7 shifts on
-``clk_video`` and holds 664. For the shift, hold ``scan_mode`` and ``scan_en`` high and both
-resets released, and run both clocks at up to 25 MHz. ``scan_mode`` also opens the AXI
-clock gate and every data clock gate on every pulse and takes the reset synchronizers out
-of the reset path. In
-functional use both test inputs must be low, and the scan outputs are then held low.
-``make scan-shift`` and ``make scan-shift-eco`` shift through every chain of each netlist.
+Every functional register is a scan flop (``sg13g2_sdfrbpq``) on one of eight chains, with
+scan data on ``SCD``, the scan enable on ``SCE`` and the output to the next flop on ``Q``. The
+chains are the same in both revisions, whose delivered netlists are identical, since the
+ECO changed no cell. ``make scan-views`` traced the table in the delivered netlists of R10
+and E4, and counted the flops whose clock passes a data clock gate or the AXI clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan input
+     - Scan output
+     - Clock
+     - Flops
+     - Behind data clock gates
+     - Behind the AXI clock gate
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk_core``
+     - 1,074
+     - 37
+     - 0
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk_core``
+     - 1,074
+     - 461
+     - 0
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk_core``
+     - 1,074
+     - 415
+     - 0
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk_core``
+     - 1,074
+     - 431
+     - 157
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk_core``
+     - 1,074
+     - 854
+     - 0
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk_core``
+     - 1,074
+     - 979
+     - 10
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk_core``
+     - 1,075
+     - 855
+     - 93
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk_video``
+     - 664
+     - 576
+     - 0
+
+Every flop shifts on the rising edge of its chain's clock. Twelve spare flops
+(``spare_flop_0`` to ``spare_flop_11``) are on no chain. Their data, scan data and scan enable
+are tied low and their outputs are unconnected, so a test tool can leave them out.
+
+Scan chain view
+---------------
+
+``obelisk_ofm_scan.def`` lists each chain as ``chain_0`` to ``chain_7``, from its
+``scan_in`` pin (``START PIN``) to its ``scan_out`` pin (``STOP PIN``). ``PARTITION`` names
+the chain's clock port and ``MAXBITS`` its length, so a tool that reorders the chains may
+move flops only between chains of one clock and may lengthen none. ``ORDERED`` lists the
+flops in shift order, the flop nearest ``scan_in`` first, each as ``NAME ( IN SCD ) ( OUT Q )``.
+Instance names are escaped as the routed DEF escapes them. In a trial, OpenROAD's DEF
+reader took the section into the routed DEF of R10 and found every instance and pin.
+
+No link of a chain inverts and no chain has a lockup latch. Of the 8,175 links between
+flops, 231 pass buffers or delay cells, and 8 of these pass a pair of inverters. Each
+``scan_in`` reaches its first flop through one or two buffers or delay cells. Each chain ends on an ``sg13g2_and2_1`` (``scan_out_gate_0`` to
+``scan_out_gate_7``) whose other input is ``scan_mode``, and an ``sg13g2_buf_4`` drives the
+port. A comment in the view names the cells on every link that has any.
+
+``make scan-views-check`` traces each chain again through the revision's delivered netlist
+and fails on any difference in a port, clock, length, flop, order or pin, or in the
+comments. It then makes a copy of the view with flops 100 and 101 of chain 3 swapped, and
+requires the check to fail on it. Each revision's check takes about 2 s, and both copies
+fail with the first flop out of place.
+
+Shift and capture
+-----------------
+
+``scan_mode`` selects test operation and stays high for the whole test. In the RTL it is
+the test enable of every clock gate, the AXI clock gate included, and it takes the reset
+synchronizers out of every reset path. In the netlist it drives the ``SCE`` pin of all
+870 ``sg13g2_slgcp_1`` gate cells, the reset bypass multiplexers and the eight scan output
+gates. The gate cell ORs ``SCE`` with its enable ahead of its latch, so with ``scan_mode``
+high every gate passes every pulse of its clock in both shift and capture, and the AXI
+registers are clocked on every ``clk_core`` pulse. ``scan_en`` selects ``SCD`` in every
+scan flop. In the netlist it drives the ``SCE`` pins of the 8,183 chained flops through a
+buffer tree and nothing else.
+
+#. Stop both clocks low, set ``scan_mode`` high and hold both resets high.
+#. Shift with ``scan_en`` high, pulsing ``clk_core`` and ``clk_video`` at up to 25 MHz (the
+   shift constraints' period of 40 ns). Both clocks may run together, since no chain
+   crosses between them. A load or unload takes 1,075 pulses (chain 6). Chain 7 takes
+   664, so pad its data with 411 leading bits when both clocks get 1,075 pulses.
+#. Stop the clocks, set ``scan_en`` low, and give one capture pulse on ``clk_core`` or on
+   ``clk_video``, never on both in one capture. The shift constraints bound the paths
+   between the two clocks to one period for setup and leave their hold unchecked.
+#. Stop the clocks, set ``scan_en`` high and unload while the next pattern loads.
+
+The shift constraints give each scan port 40% of the 40 ns period outside the block,
+counted from the mean clock arrival at the registers. The shift SDC view holds the
+resolved delays, on ``clk_core`` for ports 0 to 6 and on ``clk_video`` for port 7.
+
+Sign-off's shift mode times the ``D`` pins as well as the ``SCD`` pins, with ``scan_mode``
+and ``scan_en`` high and both resets released, so a capture pulse with the clocks at the
+shift period is timed. No mode times capture at the functional frequency with
+``scan_mode`` high, because the functional constraints hold ``scan_mode`` low. Both modes
+hold ``scan_mode`` and ``scan_en`` by case analysis and the shift mode holds both resets
+high, so in test none of these four inputs is timed when it changes. Change them only while both
+clocks are stopped.
+
+In capture every gated register loads its ``D`` input, whatever its gate's enable, and the
+AXI registers capture on the ``clk_core`` pulse. The gates' enables, the AXI clock gate's
+included, are therefore observed only where they also reach a register's ``D`` pin or an
+output.
+
+With ``scan_mode`` high the reset pins reach the registers directly (RTL,
+``ofm_clock_reset``). ``rst_core_n`` resets the core and AXI registers, and either pin resets the video
+FIFOs. A reset asserted during a test therefore clears those registers at once, which the
+tester may use only with both clocks stopped.
+
+In functional use hold ``scan_mode`` and ``scan_en`` low. The scan output gates then hold
+every ``scan_out`` low. Sign-off treats the scan ports as inserted at layout, with both test
+inputs held low.
+
+``make scan-shift`` and ``make scan-shift-eco`` shift a random pattern through every chain of
+each netlist in simulation. No capture has been simulated and no test pattern has been
+generated for the block.
 
 Release 1.2
 -----------

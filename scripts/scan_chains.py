@@ -100,7 +100,7 @@ class Netlist:
         while self.peek() not in (None, "module"):
             self.take()
         self.take("module")
-        self.take()
+        self.name = self.take()
         self.skip_statement()
         while self.peek() not in (None, "endmodule"):
             keyword = self.take()
@@ -205,17 +205,21 @@ class Graph:
 
     def through_buffers(self, net):
         """Return every (net, inverted) reached from a net through buffers, delay cells and inverters."""
-        reached = [(net, False)]
+        return [(reached, inverted) for reached, inverted, _ in self.buffer_paths(net)]
+
+    def buffer_paths(self, net):
+        """Return every (net, inverted, instances passed) reached from a net through buffers and inverters."""
+        reached = [(net, False, ())]
         index = 0
         while index < len(reached):
-            current, inverted = reached[index]
+            current, inverted, path = reached[index]
             index += 1
             for instance, pin in self.loads.get(current, []):
                 cell = self.cell[instance]
                 if pin == "A" and BUFFER.match(cell):
-                    reached.append((self.pin_net(instance, "X"), inverted))
+                    reached.append((self.pin_net(instance, "X"), inverted, path + (instance,)))
                 elif pin == "A" and INVERTER.match(cell):
-                    reached.append((self.pin_net(instance, "Y"), not inverted))
+                    reached.append((self.pin_net(instance, "Y"), not inverted, path + (instance,)))
         return reached
 
 
@@ -244,13 +248,41 @@ def clock_root(graph, net, roots):
     return roots[net]
 
 
+def clock_path(graph, net):
+    """Return the input port behind a clock net, whether the path inverts, and the clock gates passed."""
+    inverted = False
+    gates = []
+    for _ in range(1000):
+        if net in graph.netlist.ports and graph.netlist.ports[net][0] == "input":
+            return net, inverted, gates
+        if net not in graph.driver:
+            break
+        instance, pin = graph.driver[net]
+        cell = graph.cell[instance]
+        if BUFFER.match(cell):
+            net = graph.pin_net(instance, "A")
+        elif INVERTER.match(cell):
+            net = graph.pin_net(instance, "A")
+            inverted = not inverted
+        elif pin == "GCLK":
+            gates.append(instance)
+            net = graph.pin_net(instance, "CLK")
+        else:
+            break
+    return None, inverted, gates
+
+
 def is_scan_flop(graph, instance):
     pins = graph.netlist.instances[instance][1]
     return "SCD" in pins and "SCE" in pins and ("Q" in pins or "Q_N" in pins)
 
 
-def trace_chain(graph, chain, scan_mode_nets, output_ports, on_chain):
-    """Follow SCD connections from scan_in[chain] to its scan_out and return the flops and inversion."""
+def trace_chain(graph, chain, scan_mode_nets, output_ports, on_chain, links=None):
+    """Follow SCD connections from scan_in[chain] to its scan_out and return the flops and inversion.
+
+    Where links is a list, each step is appended to it as (from, to, pin, instances passed, inverted):
+    the scan input to the first flop, flop to flop, the last flop to the scan_mode gate, and the gate
+    to the scan output."""
     start = f"scan_in[{chain}]"
     net = graph.port_net(start)
     inverted = False
@@ -258,23 +290,25 @@ def trace_chain(graph, chain, scan_mode_nets, output_ports, on_chain):
     where = start
     while True:
         sinks = []
-        for reached, parity in graph.through_buffers(net):
+        for reached, parity, path in graph.buffer_paths(net):
             if output_ports.get(reached, "").startswith("scan_out["):
-                sinks.append(("port", output_ports[reached], parity))
+                sinks.append(("port", output_ports[reached], parity, None, path))
             for instance, pin in graph.loads.get(reached, []):
                 cell = graph.cell[instance]
                 if pin == "SCD" and is_scan_flop(graph, instance):
-                    sinks.append(("flop", instance, parity))
+                    sinks.append(("flop", instance, parity, pin, path))
                 elif pin in ("A", "B") and AND2.match(cell):
                     other = graph.pin_net(instance, "B" if pin == "A" else "A")
                     if other in scan_mode_nets:
-                        sinks.append(("gate", instance, parity))
+                        sinks.append(("gate", instance, parity, pin, path))
         if not sinks:
             raise TraceError(f"chain {chain}: dead end after {where} ({len(flops)} flops)")
         if len(sinks) > 1:
-            names = ", ".join(f"{kind} {name}" for kind, name, _ in sinks)
+            names = ", ".join(f"{kind} {name}" for kind, name, *_ in sinks)
             raise TraceError(f"chain {chain}: fork after {where} to {names}")
-        kind, name, parity = sinks[0]
+        kind, name, parity, sink_pin, path = sinks[0]
+        if links is not None:
+            links.append((where, name, sink_pin, path, parity))
         inverted ^= parity
         if kind == "port":
             raise TraceError(f"chain {chain}: {where} reaches {name} without the scan_mode gate")
@@ -293,13 +327,15 @@ def trace_chain(graph, chain, scan_mode_nets, output_ports, on_chain):
 
     # Follow the gate to its scan_out port
     gate_ports = []
-    for reached, parity in graph.through_buffers(graph.pin_net(name, "X")):
+    for reached, parity, path in graph.buffer_paths(graph.pin_net(name, "X")):
         if reached in output_ports:
-            gate_ports.append((output_ports[reached], parity))
+            gate_ports.append((output_ports[reached], parity, path))
     expected = f"scan_out[{chain}]"
-    if [port for port, _ in gate_ports] != [expected]:
-        found = ", ".join(port for port, _ in gate_ports) or "no port"
+    if [port for port, *_ in gate_ports] != [expected]:
+        found = ", ".join(port for port, *_ in gate_ports) or "no port"
         raise TraceError(f"chain {chain}: gate {name} drives {found}, not {expected}")
+    if links is not None:
+        links.append((name, expected, None, gate_ports[0][2], gate_ports[0][1]))
     inverted ^= gate_ports[0][1]
     return flops, inverted
 
