@@ -59,8 +59,9 @@ view_timing = VIEW_TOP=$(DESIGN) VIEW_PORTS='$(VIEW_TIMING_PORTS)' VIEW_MARGIN=$
   $(VIEW_STA) scripts/sdc_view_timing.tcl > $(4) 2>&1
 
 # Rules of one revision
-# The layout session writes the abstract, both netlists and the parasitics. Each timing model and each
-# constraint view is then written in a session of its own, with one corner loaded.
+# The layout session writes the abstract, with the antenna figures of each signal pin counted from the routed
+# database, both netlists and the parasitics. Each timing model and each constraint view is then written in a
+# session of its own, with one corner loaded.
 define VIEW_RULES
 VIEW_$(1) := $(VIEWS_DIR)/$(1)
 VIEW_WORK_$(1) := $(VIEWS_DIR)/$(1)/work
@@ -77,6 +78,7 @@ $$(VIEW_WORK_$(1))/layout.done: $$(VIEW_RESULTS_$(1))/6_final.odb scripts/abstra
 	  $(VIEW_PNR) scripts/abstract_views.tcl > $$(VIEW_WORK_$(1))/layout.log 2>&1 \
 	  || { tail -5 $$(VIEW_WORK_$(1))/layout.log; exit 1; }
 	grep abstract_views: $$(VIEW_WORK_$(1))/layout.log
+	grep -q 'abstract_views: antenna figures on' $$(VIEW_WORK_$(1))/layout.log
 	touch $$@
 
 $$(VIEW_$(1))/$(DESIGN)_%.lib: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINTS_$(1))/func.sdc
