@@ -41,8 +41,9 @@ folders, since both revisions are the same cell.
    * - ``obelisk_ofm.v``, ``obelisk_ofm_pg.v``
      - routed netlist without fill cells, and with every cell and the supply connections
    * - ``obelisk_ofm_slow.spef``, ``obelisk_ofm_typ.spef``, ``obelisk_ofm_fast.spef``
-     - parasitics extracted with the kit's rules, at nominal capacitance for the typical
-       corner and 12% above and below it for the slow and fast corners, as sign-off extracts
+     - parasitics extracted by OpenROAD from the routed DEF with the kit's rules and the
+       technology LEF's cut resistances, at nominal capacitance for the typical corner and
+       12% above and below it for the slow and fast corners, exactly as sign-off extracts
    * - ``obelisk_ofm_func.sdc``, ``obelisk_ofm_shift.sdc``
      - the constraints of each mode, with every port delay resolved to a number
    * - ``obelisk_ofm_pins.csv``
@@ -55,7 +56,7 @@ The SDC views stand alone. The project's own constraints compute each port delay
 time against the register nearest the mean clock arrival, which needs the routed block.
 The views were written from the timed routed session of each mode at the slow corner.
 Each port delay counts from the mean arrival that the header gives (functional mode:
-``clk_core`` 2.371 ns, ``clk_axi`` 2.448 ns, ``clk_video`` 0.822 ns, in both revisions),
+``clk_core`` 2.327 ns, ``clk_axi`` 2.414 ns, ``clk_video`` 0.815 ns, in both revisions),
 and is then shifted so that the port's worst slack equals that under the project's
 constraints, timed with the delivered parasitics. The AXI ports count from a virtual
 clock, ``clk_axi_virtual``, with the AXI clock's period (17.02 ns) and waveform, whose edges
@@ -65,12 +66,61 @@ gives the AXI ports no reconvergence credit beyond what the block's sign-off giv
 
 ``make sdc-views-check`` reads every view in a fresh timing session on the view netlist and
 Liberty, requires no warning, and requires a copy that names a missing port to fail.
-``make sdc-views-timing`` times the view netlist flat with the functional view and the
-delivered parasitics, credit left on, and compares every AXI path that sign-off lists with
-sign-off's slack. In both revisions all 189 paths agree within 28 ps at the slow corner
-and 26 ps at the fast corner (margin 30 ps), while the views of release 1.0 were off on all
-189, up to 133 ps optimistic. A copy that counts the AXI ports from the AXI clock itself
-must fail, and does, with up to 196 ps of credit.
+``make sdc-views-timing`` times the view netlist flat with each view and the delivered
+parasitics, credit left on, and compares every port path that sign-off lists, in both
+modes, with sign-off's slack at the slow and fast corners. The slow corner takes the
+delivered views. The fast corner takes views of the same form resolved at the fast corner,
+which the target writes into the revision's ``work`` folder. Each path must agree within
+30 ps. Two broken copies of the functional view must fail, and do: one that counts the AXI
+ports from the AXI clock itself, as the views of release 1.0 did (up to 208 ps of credit),
+and one whose ``vm_valid`` input delay is 100 ps late (91 ps below sign-off on its path).
+
+In both revisions every port path agrees with sign-off within 0.5 ps, in both modes and at
+both corners (``make sdc-views-timing`` on the views of release 1.3 against the whole
+sign-off runs S9 and S10 of release 1.2, whose layouts are the same). The target took 8
+minutes for both revisions on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Port paths compared, functional mode (slow, fast)
+     - Port paths compared, shift mode
+     - Largest difference from sign-off
+   * - vehicle motion
+     - 132, 132
+     - 132
+     - under 0.5 ps
+   * - fault and status
+     - 12, 12
+     - 12
+     - under 0.5 ps
+   * - video
+     - 80, 80
+     - 80
+     - under 0.5 ps
+   * - scan
+     - 16, 16
+     - 32
+     - under 0.5 ps
+   * - AXI
+     - 188, 190
+     - 194
+     - under 0.5 ps
+   * - resets
+     - 10, 10
+     - none (both resets held by case analysis)
+     - under 0.5 ps
+
+Up to release 1.2 the delivered parasitics came from the layout tool's own extraction, which
+gives the nets about 7% more capacitance than sign-off's (9% on the clock nets), and put the
+slow corner's mean ``clk_core`` arrival at 2.371 ns in place of 2.327 ns. The first run of
+the extended check on those views found four shift-mode paths at the slow corner 32 to 66 ps
+off sign-off (``scan_out[6]`` setup +66 ps and hold -49 ps, ``scan_out[4]`` setup +32 ps,
+``axi_rready`` setup -34 ps), while the functional mode stayed within 28 ps. The views
+themselves were right: they gave the project's constraints within 0.1 ps on the parasitics
+that they were written with. The view parasitics are now extracted as sign-off extracts
+them, and the nominal file equals sign-off's typical one but for its header.
 
 Antenna figures
 ---------------
@@ -348,11 +398,11 @@ corner and hold at the fast corner, and the two must agree within 30 ps. A model
      - Slow corner, setup
      - Fast corner, hold
    * - base
-     - every interface within 10 ps
-     - every interface within 10 ps
+     - every interface within 21 ps (scan inputs of ``clk_video`` the largest)
+     - every interface within 12 ps
    * - ECO
-     - every interface within 10 ps
-     - every interface within 10 ps
+     - every interface within 21 ps
+     - every interface within 12 ps
 
 In release 1.0 the ECO's slow model read the vehicle-motion inputs 56 ps below the flat
 layout, since a Liberty pin lumps the whole boundary net, which was then up to 1.5 mm long.
@@ -366,14 +416,8 @@ Keep the following in mind when you use the models.
   and 5 of ``clk_core``, with ``-add``) ahead of the block's ``clk_core`` pin. Declared on
   the pin itself, it stops ``clk_core`` there.
 * The SDC views match each port's worst slack to the project's constraints at the corner
-  that they were written for, the slow one. Timed with sign-off's own parasitics instead
-  of the delivered ones, their fixed delays read up to 64 ps off, since the two extractions
-  give the clock tree slightly different latencies. Use the views with the delivered
-  parasitics.
-* Other paths of a port than its worst can differ from sign-off by the reconvergence credit
-  of their own registers. Over all ports of the base, 432 of the 437 paths that sign-off
-  lists agree within 30 ps at the slow corner; three scan-input paths and
-  ``flt_untextured`` (setup and hold) differ by 32 to 41 ps.
+  that they were written for, the slow one, on the delivered parasitics, which are
+  sign-off's. Use the views with the delivered parasitics.
 * The Liberty writer leaves out exceptions with ``-through`` or ``-to``, and the SDC views
   carry no reasons for their exceptions. The project's constraints give them.
 
@@ -574,6 +618,36 @@ inputs held low.
 ``make scan-shift`` and ``make scan-shift-eco`` shift a random pattern through every chain of
 each netlist in simulation. No capture has been simulated and no test pattern has been
 generated for the block.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the layouts, pins, outline and power feed points of release 1.2 in both
+revisions. Only views change, so the chip keeps its placement and grid and reads the new
+files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+     - Release 1.3
+   * - ``obelisk_ofm.lef``
+     - the abstract writer's antenna lines, whose metal counted only the pin's own layers
+     - the antenna figures of the whole routed net on every signal pin (Antenna figures)
+   * - ``obelisk_ofm_scan.def``
+     - none; the chains were described in this document only
+     - the eight chains in shift order (Scan chain view)
+   * - ``obelisk_ofm_*.spef``
+     - the layout tool's extraction
+     - sign-off's extraction, about 1.5% less capacitance in total
+   * - ``obelisk_ofm_func.sdc``, ``obelisk_ofm_shift.sdc``
+     - functional mean arrivals ``clk_core`` 2.371, ``clk_axi`` 2.448, ``clk_video`` 0.822 ns
+     - ``clk_core`` 2.327, ``clk_axi`` 2.414, ``clk_video`` 0.815 ns, every port path
+       within 0.5 ps of sign-off
+   * - ``obelisk_ofm_*.lib``
+     - written on the layout tool's parasitics
+     - written on sign-off's parasitics, within 21 ps of the flat layout
 
 Release 1.2
 -----------

@@ -372,39 +372,6 @@ switch -- $::env(VIEW_STEP) {
     write_verilog -remove_cells $fillers $folder/$design.v
     write_verilog -include_pwr_gnd $folder/${design}_pg.v
     puts "abstract_views: netlists written, cells of [llength $fillers] fill masters left out of $design.v"
-
-    # Take the cut resistances from the technology LEF
-    # The flow's RC settings store a tenth of them in the database, and sign-off extracts with the LEF's.
-    set layer ""
-    set type ""
-    foreach line [split [read_text $::env(VIEW_TECH_LEF)] \n] {
-      if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-        set type ""
-      } elseif {[regexp {^\s*TYPE\s+(\w+)} $line -> word]} {
-        set type $word
-      } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-        set cut [[ord::get_db_tech] findLayer $layer]
-        puts "abstract_views: $layer [$cut getResistance] ohm in the database, $ohms in the LEF"
-        $cut setResistance $ohms
-      } elseif {[regexp {^\s*END\s+} $line]} {
-        set type ""
-      }
-    }
-
-    # Extract the parasitics
-    extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-    set nominal $::env(VIEW_WORK)/nominal.spef
-    write_spef $nominal
-
-    # Scale the capacitance for each corner
-    set text [read_text $nominal]
-    if {[string first "\n*C_UNIT 1 PF\n" $text] < 0} {
-      fail "$nominal does not count capacitance in pF"
-    }
-    foreach {corner scale} $::env(VIEW_CAPACITANCE) {
-      write_text $folder/${design}_$corner.spef [string map [list "\n*C_UNIT 1 PF\n" "\n*C_UNIT $scale PF\n"] $text]
-      puts "abstract_views: ${design}_$corner.spef written, capacitance times $scale"
-    }
   }
 
   model {
