@@ -36,6 +36,13 @@ view_libs = $(VIEW_PLATFORM)/lib/sg13g2_stdcell_$(VIEW_CORNER_$(1)).lib \
 VIEW_PNR = $(PNR_EXE) -threads $(VIEW_THREADS) -exit -no_init -no_splash
 VIEW_STA = sta -threads $(VIEW_THREADS) -no_splash -exit
 
+# Parasitics
+# The views' parasitics are extracted by OpenROAD from the routed DEF, as sign-off extracts them. The layout
+# tool's own extraction gave the nets about 7% more capacitance (9% on the clock nets), which put four
+# shift-mode port paths of the SDC views 32 to 66 ps off sign-off at the slow corner.
+VIEW_EXTRACT = openroad -threads $(VIEW_THREADS) -exit -no_init -no_splash
+VIEW_LEFS := $(VIEW_TECH_LEF) $(VIEW_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(VIEW_MACROS),$(VIEW_PLATFORM)/lef/$(macro).lef)
+
 # Margin of the timing models against the flat layout
 MODEL_MARGIN_NS ?= 0.030
 
@@ -46,17 +53,35 @@ compare_models = VIEW_ROLE=model VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(
 
 # Constraint views timed flat against sign-off
 # The routed netlist is timed with the view and the delivered parasitics, with the timer's default settings, as
-# a chip-level run would. Every AXI port path that sign-off lists must come within the model margin of sign-off's
-# slack at the slow and fast corners. A copy whose AXI delays count from the AXI clock itself, as the views of
-# release 1.0 did, must fail. Run a whole sign-off of the revision first.
+# a chip-level run would. Every port path that sign-off lists, in both modes, must come within the model margin
+# of sign-off's slack at the slow and fast corners. The slow corner takes the delivered view and the fast corner
+# one resolved at the fast corner. Two copies must fail: one whose AXI delays count from the AXI clock itself,
+# as the views of release 1.0 did, and one whose vm_valid input delay is 100 ps late. Run a whole sign-off of the
+# revision first.
 VIEW_SIGNOFF_base := $(BUILD)/signoff/$(DESIGN)
 VIEW_SIGNOFF_eco := $(BUILD)/signoff/$(DESIGN)_eco
-VIEW_TIMING_PORTS := axi_*
+VIEW_TIMING_PORTS := *
+VIEW_TIMING_CORNERS := slow fast
 
+# The view of revision $(1) in mode $(2) at corner $(3)
+timing_view = $(if $(filter slow,$(3)),$(VIEW_$(1))/$(DESIGN)_$(2).sdc,$(VIEW_WORK_$(1))/$(2)_$(3).sdc)
+
+# Revision $(1) in mode $(2) at corner $(3), with the view $(4), logged to $(5)
 view_timing = VIEW_TOP=$(DESIGN) VIEW_PORTS='$(VIEW_TIMING_PORTS)' VIEW_MARGIN=$(MODEL_MARGIN_NS) \
-  SIGNOFF_PATHS=$(VIEW_SIGNOFF_$(1))/timing/func/$(VIEW_CORNER_$(2))/sta.tsv VIEW_LIBS="$(call view_libs,$(2))" \
-  VIEW_NETLIST=$(VIEW_$(1))/$(DESIGN).v VIEW_SPEF=$(VIEW_$(1))/$(DESIGN)_$(2).spef VIEW_SDC=$(3) \
-  $(VIEW_STA) scripts/sdc_view_timing.tcl > $(4) 2>&1
+  SIGNOFF_PATHS=$(VIEW_SIGNOFF_$(1))/timing/$(2)/$(VIEW_CORNER_$(3))/sta.tsv VIEW_LIBS="$(call view_libs,$(3))" \
+  VIEW_NETLIST=$(VIEW_$(1))/$(DESIGN).v VIEW_SPEF=$(VIEW_$(1))/$(DESIGN)_$(3).spef VIEW_SDC=$(4) \
+  $(VIEW_STA) scripts/sdc_view_timing.tcl > $(5) 2>&1
+
+# One comparison of revision $(1) in mode $(2) at corner $(3), as a step of a shell line that sets status
+timing_run = echo "sdc-views-timing: $(1) $(2) $(3)"; \
+  $(call view_timing,$(1),$(2),$(3),$(call timing_view,$(1),$(2),$(3)),$(VIEW_WORK_$(1))/timing_$(2)_$(3).log) || status=1; \
+  grep sdc_view_timing: $(VIEW_WORK_$(1))/timing_$(2)_$(3).log;
+
+# View of revision $(1) in mode $(2) at corner $(3), written to $(4) and logged to $(5)
+write_sdc_view = VIEW_MODE=$(2) VIEW_REVISION=$(1) VIEW_CORNER=$(3) VIEW_LIBS="$(call view_libs,$(3))" \
+  VIEW_NETLIST=$(VIEW_$(1))/$(DESIGN).v VIEW_SPEF=$(VIEW_$(1))/$(DESIGN)_$(3).spef \
+  VIEW_SDC=$(VIEW_CONSTRAINTS_$(1))/$(2).sdc VIEW_OUT=$(4) \
+  $(VIEW_STA) scripts/sdc_view.tcl > $(5) 2>&1 || { tail -5 $(5); exit 1; }
 
 # Rules of one revision
 # The layout session writes the abstract, with the antenna figures of each signal pin counted from the routed
@@ -69,16 +94,20 @@ VIEW_FILES_$(1) := $$(VIEW_$(1))/$(DESIGN).gds $$(VIEW_$(1))/$(DESIGN)_pins.csv 
   $$(foreach corner,$(VIEW_CORNERS),$$(VIEW_$(1))/$(DESIGN)_$$(corner).lib) \
   $$(foreach mode,$(VIEW_MODES),$$(VIEW_$(1))/$(DESIGN)_$$(mode).sdc)
 
-$$(VIEW_WORK_$(1))/layout.done: $$(VIEW_RESULTS_$(1))/6_final.odb scripts/abstract_views.tcl
+$$(VIEW_WORK_$(1))/layout.done: $$(VIEW_RESULTS_$(1))/6_final.odb $$(VIEW_RESULTS_$(1))/6_final.def \
+  scripts/abstract_views.tcl scripts/view_parasitics.tcl
 	mkdir -p $$(VIEW_WORK_$(1))
 	rm -f $$@
 	VIEW_STEP=layout VIEW_ODB=$$(VIEW_RESULTS_$(1))/6_final.odb VIEW_DIR=$$(VIEW_$(1)) VIEW_WORK=$$(VIEW_WORK_$(1)) \
-	  VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_RCX_RULES=$(VIEW_RCX_RULES) \
-	  VIEW_CAPACITANCE="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_CAPACITANCE_$(corner)))" \
 	  $(VIEW_PNR) scripts/abstract_views.tcl > $$(VIEW_WORK_$(1))/layout.log 2>&1 \
 	  || { tail -5 $$(VIEW_WORK_$(1))/layout.log; exit 1; }
 	grep abstract_views: $$(VIEW_WORK_$(1))/layout.log
 	grep -q 'abstract_views: antenna figures on' $$(VIEW_WORK_$(1))/layout.log
+	VIEW_DEF=$$(VIEW_RESULTS_$(1))/6_final.def VIEW_LEFS="$(VIEW_LEFS)" VIEW_DIR=$$(VIEW_$(1)) VIEW_WORK=$$(VIEW_WORK_$(1)) \
+	  VIEW_RCX_RULES=$(VIEW_RCX_RULES) VIEW_CAPACITANCE="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_CAPACITANCE_$(corner)))" \
+	  $(VIEW_EXTRACT) scripts/view_parasitics.tcl > $$(VIEW_WORK_$(1))/parasitics.log 2>&1 \
+	  || { tail -5 $$(VIEW_WORK_$(1))/parasitics.log; exit 1; }
+	grep view_parasitics: $$(VIEW_WORK_$(1))/parasitics.log
 	touch $$@
 
 $$(VIEW_$(1))/$(DESIGN)_%.lib: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINTS_$(1))/func.sdc
@@ -90,11 +119,7 @@ $$(VIEW_$(1))/$(DESIGN)_%.lib: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINT
 	test -s $$@
 
 $$(VIEW_$(1))/$(DESIGN)_%.sdc: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINTS_$(1))/%.sdc scripts/sdc_view.tcl
-	VIEW_MODE=$$* VIEW_REVISION=$(1) VIEW_CORNER=slow VIEW_LIBS="$$(call view_libs,slow)" \
-	  VIEW_NETLIST=$$(VIEW_$(1))/$(DESIGN).v VIEW_SPEF=$$(VIEW_$(1))/$(DESIGN)_slow.spef \
-	  VIEW_SDC=$$(VIEW_CONSTRAINTS_$(1))/$$*.sdc VIEW_OUT=$$@ \
-	  $(VIEW_STA) scripts/sdc_view.tcl > $$(VIEW_WORK_$(1))/sdc_$$*.log 2>&1 \
-	  || { tail -5 $$(VIEW_WORK_$(1))/sdc_$$*.log; exit 1; }
+	$$(call write_sdc_view,$(1),$$*,slow,$$@,$$(VIEW_WORK_$(1))/sdc_$$*.log)
 	grep sdc_view: $$(VIEW_WORK_$(1))/sdc_$$*.log
 
 $$(VIEW_$(1))/$(DESIGN)_pins.csv: $$(VIEW_RESULTS_$(1))/6_final.def scripts/pin_order.py
@@ -130,17 +155,20 @@ sdc-views-check-$(1): $$(foreach mode,$(VIEW_MODES),$$(VIEW_$(1))/$(DESIGN)_$$(m
 	done
 	@echo "sdc-views-check: $(1) views read cleanly, and the copies with a missing port fail"
 
+# Views resolved at one corner, for the comparisons
+# The timing models' check takes the functional view at the slow and fast corners, and the check against
+# sign-off takes both modes' views at the fast corner.
+.PRECIOUS: $$(VIEW_WORK_$(1))/func_%.sdc $$(VIEW_WORK_$(1))/shift_%.sdc $$(VIEW_WORK_$(1))/flat_%.txt
+
+$$(VIEW_WORK_$(1))/func_%.sdc: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINTS_$(1))/func.sdc scripts/sdc_view.tcl
+	$$(call write_sdc_view,$(1),func,$$*,$$@,$$(VIEW_WORK_$(1))/sdc_func_$$*.log)
+
+$$(VIEW_WORK_$(1))/shift_%.sdc: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINTS_$(1))/shift.sdc scripts/sdc_view.tcl
+	$$(call write_sdc_view,$(1),shift,$$*,$$@,$$(VIEW_WORK_$(1))/sdc_shift_$$*.log)
+
 # Timing models against the flat layout, setup at the slow corner and hold at the fast one
 # The fast corner's comparison takes a functional view resolved at the fast corner. A model whose
 # vm_ready arc is 100 ps slower must fail first. Both corners then run, and either one fails the target.
-.PRECIOUS: $$(VIEW_WORK_$(1))/func_%.sdc $$(VIEW_WORK_$(1))/flat_%.txt
-
-$$(VIEW_WORK_$(1))/func_%.sdc: $$(VIEW_WORK_$(1))/layout.done $$(VIEW_CONSTRAINTS_$(1))/func.sdc scripts/sdc_view.tcl
-	VIEW_MODE=func VIEW_REVISION=$(1) VIEW_CORNER=$$* VIEW_LIBS="$$(call view_libs,$$*)" \
-	  VIEW_NETLIST=$$(VIEW_$(1))/$(DESIGN).v VIEW_SPEF=$$(VIEW_$(1))/$(DESIGN)_$$*.spef \
-	  VIEW_SDC=$$(VIEW_CONSTRAINTS_$(1))/func.sdc VIEW_OUT=$$@ \
-	  $(VIEW_STA) scripts/sdc_view.tcl > $$(VIEW_WORK_$(1))/sdc_func_$$*.log 2>&1 \
-	  || { tail -5 $$(VIEW_WORK_$(1))/sdc_func_$$*.log; exit 1; }
 
 $$(VIEW_WORK_$(1))/flat_%.txt: $$(VIEW_WORK_$(1))/func_%.sdc scripts/compare_models.tcl
 	VIEW_ROLE=flat VIEW_CORNER=$$* VIEW_LIBS="$$(call view_libs,$$*)" VIEW_SDC=$$< \
@@ -149,20 +177,28 @@ $$(VIEW_WORK_$(1))/flat_%.txt: $$(VIEW_WORK_$(1))/func_%.sdc scripts/compare_mod
 	  || { tail -5 $$(VIEW_WORK_$(1))/flat_$$*.log; exit 1; }
 	grep compare_models: $$(VIEW_WORK_$(1))/flat_$$*.log
 
+# Every port path of both modes against sign-off at the slow and fast corners
+# The two broken copies of the slow functional view must fail first. Every mode and corner then runs, and any
+# one fails the target.
+VIEW_TIMING_VIEWS_$(1) := $$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_TIMING_CORNERS),$$(call timing_view,$(1),$$(mode),$$(corner))))
+
 .PHONY: sdc-views-timing-$(1)
-sdc-views-timing-$(1): $$(VIEW_$(1))/$(DESIGN)_func.sdc $$(VIEW_WORK_$(1))/func_fast.sdc scripts/sdc_view_timing.tcl
+sdc-views-timing-$(1): $$(VIEW_TIMING_VIEWS_$(1)) scripts/sdc_view_timing.tcl
 	sed 's/-clock \[get_clocks {clk_axi_virtual}\]/-clock [get_clocks {clk_axi}] -source_latency_included/' \
 	  $$(VIEW_$(1))/$(DESIGN)_func.sdc > $$(VIEW_WORK_$(1))/func_axi_credit.sdc
-	! $$(call view_timing,$(1),slow,$$(VIEW_WORK_$(1))/func_axi_credit.sdc,$$(VIEW_WORK_$(1))/timing_credit.log)
+	! $$(call view_timing,$(1),func,slow,$$(VIEW_WORK_$(1))/func_axi_credit.sdc,$$(VIEW_WORK_$(1))/timing_credit.log)
 	grep 'sdc_view_timing: FAIL .* paths differ from sign-off' $$(VIEW_WORK_$(1))/timing_credit.log
-	grep 'sdc_view_timing: largest' $$(VIEW_WORK_$(1))/timing_credit.log
+	grep 'sdc_view_timing: axi .* largest difference' $$(VIEW_WORK_$(1))/timing_credit.log
+	awk '$$$$1 == "set_input_delay" && index($$$$0, "-max -add_delay [get_ports {vm_valid}]") {$$$$2 = sprintf("%.4f", $$$$2 + 0.100)} {print}' \
+	  $$(VIEW_$(1))/$(DESIGN)_func.sdc > $$(VIEW_WORK_$(1))/func_vm_late.sdc
+	! cmp -s $$(VIEW_$(1))/$(DESIGN)_func.sdc $$(VIEW_WORK_$(1))/func_vm_late.sdc
+	! $$(call view_timing,$(1),func,slow,$$(VIEW_WORK_$(1))/func_vm_late.sdc,$$(VIEW_WORK_$(1))/timing_vm_late.log)
+	grep 'sdc_view_timing: MISS max vm_valid -> ' $$(VIEW_WORK_$(1))/timing_vm_late.log
+	grep 'sdc_view_timing: FAIL .* paths differ from sign-off' $$(VIEW_WORK_$(1))/timing_vm_late.log
 	status=0; \
-	$$(call view_timing,$(1),slow,$$(VIEW_$(1))/$(DESIGN)_func.sdc,$$(VIEW_WORK_$(1))/timing_slow.log) || status=1; \
-	grep sdc_view_timing: $$(VIEW_WORK_$(1))/timing_slow.log | tail -4; \
-	$$(call view_timing,$(1),fast,$$(VIEW_WORK_$(1))/func_fast.sdc,$$(VIEW_WORK_$(1))/timing_fast.log) || status=1; \
-	grep sdc_view_timing: $$(VIEW_WORK_$(1))/timing_fast.log | tail -4; \
+	$$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_TIMING_CORNERS),$$(call timing_run,$(1),$$(mode),$$(corner)))) \
 	if [ $$$$status != 0 ]; then echo "sdc-views-timing: FAIL $(1)"; exit 1; fi
-	@echo "sdc-views-timing: $(1) AXI paths within $(MODEL_MARGIN_NS) ns of sign-off, and the copy with the credit fails"
+	@echo "sdc-views-timing: $(1) port paths of both modes within $(MODEL_MARGIN_NS) ns of sign-off at both corners, and both broken copies fail"
 
 .PHONY: model-check-views-$(1)
 model-check-views-$(1): $$(foreach corner,slow fast,$$(VIEW_$(1))/$(DESIGN)_$$(corner).lib $$(VIEW_WORK_$(1))/flat_$$(corner).txt)
