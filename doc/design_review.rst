@@ -279,3 +279,107 @@ release 1.1 (runs R1, R4 and S4) as its cases.
        the locked band moved to 4.95 to 5.005 mm2 at release 1.2.
      - Sign-off ``goals`` in S7 and S8 (open, pending), and in the whole runs of release
        1.2 (passed, nothing pending).
+
+Surviving mutants
+-----------------
+
+The sign-off runs of release 1.2 caught 28 of the 30 mutants drawn over all modules and 18
+of the 20 drawn in control logic. Each of the four survivors below is a gap in the bench,
+not a fault of the design, so the RTL stays as it is and a bench run was sharpened against
+the specification. Run M1 (sign-off's design, bench, coverage and mutants groups on RTL
+commit 847dc7c, with the same draw as release 1.2) catches all four, so 30 of 30 mutants
+over all modules and 20 of 20 in control logic are caught. Coverage stays at 100% of lines
+and 98.3% of branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Mutants 18 and 28: ``u_vote.outlier2_q[1]`` stuck at 0 (``ofm_vote.sv`` line 297),
+       and the same bit stuck at 0 in the outlier vote's comparison (line 311). A region
+       whose outlier count has bit 1 set votes as if it had two outliers fewer, so a
+       region at the outlier share's bound does not vote misaligned. No run had a region
+       at that bound.
+     - low
+     - ``+test=classes`` sets ``VOTE_MIN`` and the outlier share from its own expectation
+       so that one region's misaligned vote turns on bit 1 of its outlier count (region
+       3, 23 outliers of 23 counted blocks, share 15).
+     - Run M1: both mutants fail ``+test=classes``, since ``REGION_VERDICT_B`` reads
+       0x00060000 against the expected 0x000E0000.
+   * - Mutant 93: ``u_line_writer.video_was_up_q`` stuck at 1 (``ofm_line_writer.sv``
+       line 337). The abort request lasts as long as the video reset instead of one
+       cycle, so the search flushes only after the reset ends, and a frame stays in
+       processing through a video reset longer than the 350 core cycles that the abort
+       may take. Every reset of the bench had the minimum length of 170 ns.
+     - low
+     - ``+test=reset_video`` ends with a video reset of 5 us in block (0, 0) of a frame.
+       360 core cycles after the reset is asserted, with the reset still held,
+       ``STATUS`` bit 5 and ``PROGRESS`` bit 13 must be low, the search must have ended
+       at block (0, 0), and the abort counts once.
+     - Run M1: the mutant fails ``+test=reset_video`` with ``STATUS`` 0x2C and
+       ``PROGRESS`` 0x00122000 at that point.
+   * - Mutant 106: ``column_q == LAST_COLUMN`` stuck at 1 in the block-time measurement
+       (``ofm_block_scheduler.sv`` line 379), so a block time is also taken at each
+       block's last fetch. In a running frame that time never exceeds the longest, but the
+       block that an abort ends, which has no block time, shows its fetch time in
+       ``BLOCK_CYCLES`` bits 31:16 until the flush.
+     - low
+     - The same long video reset in ``+test=reset_video``. Block (0, 0) has no block time
+       before the abort, and the abort clears the figure, so bits 31:16 must read 0 in
+       every read from the reset until the flush is over (36 reads).
+     - Run M1: the mutant fails ``+test=reset_video`` with ``BLOCK_CYCLES`` 0x01030112
+       about 210 core cycles after the reset is asserted.
+
+Hand-off review
+---------------
+
+Release 1.2 was reviewed as a chip team receives a hard block: what its router, its antenna
+and density checks, its test tools and its flat timing read from the views. The cases are
+the views of release 1.2 and their checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The abstract's antenna lines come from the abstract writer, which counts on each
+       pin only the metal on the pin's own layers and up to the first via (``axi_wdata[3]``:
+       0.06 um2 of Metal4 against 76.17 um2 in the routed net). A chip wire into such a pin
+       can break the antenna rule in the GDS while the chip's own check passes.
+     - high
+     - The layout session counts each signal pin's whole net from the routed layout (merged
+       metal and cuts by layer, the sinks' gate area, the drivers' and diodes' diffusion)
+       and writes those figures in place of the writer's (integration notes, Antenna
+       figures).
+     - ``make antenna-views``: every figure of the 241 signal pins of each revision equals
+       a recount from the routed DEF; a copy with one changed gate area fails.
+   * - Sign-off checks antennas with OpenROAD's checker on the routed layout, and the kit's
+       antenna deck excuses every gate of a net that holds a diode anywhere, even one that
+       only a higher metal joins to it. Neither would show such a gate in the GDS.
+     - medium
+     - None needed: the stricter copy of the deck finds no marker on either layout.
+     - ``make antenna-strict``: 0 markers on each GDS; a small layout with an inverter on a
+       100 um2 plate gives 14.
+   * - The scan chains are described in prose only, so the chip's test tools cannot stitch
+       or order them.
+     - medium
+     - Each revision delivers its chains as a DEF SCANCHAINS view traced from the delivered
+       netlist, and the integration notes give the shift and capture protocol.
+     - ``make scan-views-check``: the view equals a fresh trace of the netlist; a copy with
+       two flops swapped fails.
+   * - The SDC views were compared with sign-off on the AXI ports only. On every port path
+       of both modes, four shift-mode paths at the slow corner were 32 to 66 ps off
+       sign-off, because the delivered parasitics came from the layout tool's extraction,
+       about 7% above sign-off's in net capacitance.
+     - medium
+     - The views' parasitics are extracted as sign-off extracts them, and the check covers
+       every port path of both modes at both corners.
+     - ``make sdc-views-timing``: all 1,778 port paths of each revision within 0.5 ps of
+       sign-off; copies with the AXI credit and with a late ``vm_valid`` fail.

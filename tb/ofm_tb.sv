@@ -1447,6 +1447,57 @@ module ofm_tb;
     u_axi.unlock();
   endtask
 
+  // Put one region's misaligned vote on bit 1 of its outlier count. The region has an outlier count with bit 1
+  // set and votes neither frozen nor untextured. The outlier share is set so that it votes misaligned with its
+  // count and would not with two outliers fewer, and VOTE_MIN to its counted blocks, so that it votes.
+  task automatic set_outlier_bound(int f, logic [15:0] speed, logic [15:0] yaw);
+    logic [31:0] thresholds;
+    string       name;
+    int          chosen;
+    int          share;
+    int          counted;
+    int          outliers;
+    int          frozen;
+    int          untextured;
+
+    thresholds = shadow[ADDR_VOTE_THRESHOLDS];
+    chosen = -1;
+    share = 0;
+    counted = 0;
+    outliers = 0;
+    for (int r = 0; r < 12 && chosen < 0; r++) begin
+      outliers = int'(expect_value[f][3 + 2 * r][24:16]);
+      frozen = int'(expect_value[f][4 + 2 * r][8:0]);
+      untextured = int'(expect_value[f][4 + 2 * r][24:16]);
+      counted = int'(expect_value[f][3 + 2 * r][8:0]) + outliers + frozen + untextured;
+      if (counted == 0 || outliers % 4 < 2 || 16 * frozen >= int'(thresholds[3:0]) * counted
+          || 16 * untextured >= int'(thresholds[7:4]) * counted)
+        continue;
+      for (int s = 0; s < 16 && chosen < 0; s++)
+        if (16 * (outliers - 2) < s * counted && s * counted <= 16 * outliers) begin
+          chosen = r;
+          share = s;
+        end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("%s has no region whose misaligned vote can turn on bit 1 of its outlier count", frame_case[f]));
+      return;
+    end
+    note($sformatf("region %0d: %0d outliers of %0d counted blocks, outlier share set to %0d and VOTE_MIN to %0d",
+                   chosen, outliers, counted, share, counted));
+
+    // Write the vote registers and make the expectation again with them
+    u_axi.lock();
+    reg_write(ADDR_VOTE_MIN, 32'(counted));
+    reg_write(ADDR_VOTE_THRESHOLDS, {thresholds[31:12], 4'(share), thresholds[7:0]});
+    u_axi.unlock();
+    name = frame_case[f];
+    expect_from_blocks(f, 1'b1, speed, yaw);
+    frame_case[f] = name;
+    if (expect_value[f][2][16 + chosen] !== 1'b1)
+      fail($sformatf("region %0d does not vote misaligned in the expectation", chosen));
+  endtask
+
   // Calibration and class rules from the bench's own expectation: one untextured frame with TEX_MIN 0, so every
   // flat block matches every candidate inside the frame with SAD 0 and is classed by its first candidate. Only
   // block (0, 0) has (0, 0) first, so a candidate outside the frame that is not masked takes its frozen class
@@ -1476,6 +1527,7 @@ module ofm_tb;
     vm_send(sample);
     vm_unlock();
     expect_from_blocks(0, 1'b1, sample[15:0], sample[31:16]);
+    set_outlier_bound(0, sample[15:0], sample[31:16]);
     note($sformatf("expectation made for speed %0d and yaw rate %0d, %0d outliers", sample[15:0],
                    $signed(sample[31:16]), expect_value[0][27][19:8]));
     if (expect_value[0][4][8:0] == 0)
@@ -1498,7 +1550,7 @@ module ofm_tb;
   endtask
 
   // Video reset alone: sweep with registers kept, a whole frame of the untextured scene, then an abort that
-  // keeps its verdict
+  // keeps its verdict, and a long reset in the first block of the frame after it
   task automatic test_reset_video();
     logic [31:0] progress;
     logic [63:0] bad;
@@ -1550,6 +1602,77 @@ module ofm_tb;
     end
     if (progress[31:16] !== 16'(frame_number) || progress[12:7] !== 6'd0)
       fail($sformatf("PROGRESS %h after the abort, expected frame %0d at block row 0", progress, frame_number));
+    abort_first_block();
+  endtask
+
+  // Abort a frame in its first block with a long video reset. No block time of the frame is complete, so
+  // BLOCK_CYCLES bits 31:16 must read 0 throughout. The search must have ended its block and flushed within
+  // 350 core cycles of the abort, while the reset is still held, and the abort counts once.
+  localparam longint LONG_RESET_PS = 5000000;
+  localparam int     FLUSH_CYCLES = 350;
+
+  task automatic abort_first_block();
+    logic [31:0] progress;
+    logic [31:0] count_before;
+    logic [31:0] cycles;
+    longint      start;
+    int          reads;
+    bit          reported;
+
+    u_axi.lock();
+    reg_read(ADDR_FRAME_COUNT, count_before);
+    reg_read(ADDR_PROGRESS, progress);
+    if (progress[13] !== 1'b1 || progress[12:0] !== 13'd0)
+      fail($sformatf("PROGRESS %h before the long video reset, expected block (0, 0) being searched", progress));
+    check_reg(ADDR_BLOCK_CYCLES, 32'h0, 32'hFFFF_0000, "BLOCK_CYCLES in the frame's first block");
+
+    // Hold the video reset for 5 us
+    assert_reset(1'b0, 1'b1, now_ps() + 1000, LONG_RESET_PS, LONG_RESET_PS);
+    start = core_cycles;
+    note($sformatf("video reset of %0d ns asserted in block (0, 0) of frame %0d", LONG_RESET_PS / 1000,
+                   progress[31:16]));
+    fork
+      stop_streams(1'b0);
+    join_none
+
+    // Read BLOCK_CYCLES back to back until the flush must be over
+    reads = 0;
+    reported = 1'b0;
+    while (core_cycles < start + FLUSH_CYCLES + 8) begin
+      reg_read(ADDR_BLOCK_CYCLES, cycles);
+      reads++;
+      if (cycles[31:16] !== 16'd0 && !reported) begin
+        fail($sformatf("BLOCK_CYCLES %h %0d core cycles into the long video reset, expected 0 in bits 31:16", cycles,
+                       core_cycles - start));
+        reported = 1'b1;
+      end
+    end
+
+    // Check that the frame ended while the reset is still held
+    check_reg(ADDR_STATUS, 32'h0, 32'h20, $sformatf("STATUS %0d core cycles into the long video reset",
+                                                    core_cycles - start));
+    reg_read(ADDR_PROGRESS, progress);
+    if (progress[13] !== 1'b0 || progress[12:0] !== 13'd0)
+      fail($sformatf("PROGRESS %h %0d core cycles into the long video reset, expected the search ended at block (0, 0)",
+                     progress, core_cycles - start));
+    check_reg(ADDR_FRAME_COUNT, {count_before[31:16] + 16'd1, count_before[15:0]}, 32'hFFFF_FFFF,
+              "FRAME_COUNT during the long video reset");
+    check_reg(ADDR_BLOCK_CYCLES, 32'h0, 32'hFFFF_0000, "BLOCK_CYCLES during the long video reset");
+    if (rst_video_n !== 1'b0)
+      fail("the long video reset ended before its checks");
+    note($sformatf("%0d reads of BLOCK_CYCLES and the frame checks made in the first %0d core cycles of the reset",
+                   reads, core_cycles - start));
+    u_axi.unlock();
+
+    // Count one abort in all, once the reset has ended
+    wait_release();
+    repeat (400)
+      @(posedge clk_core);
+    u_axi.lock();
+    check_reg(ADDR_FRAME_COUNT, {count_before[31:16] + 16'd1, count_before[15:0]}, 32'hFFFF_FFFF,
+              "FRAME_COUNT after the long video reset");
+    check_reg(ADDR_BLOCK_CYCLES, 32'h0, 32'hFFFF_0000, "BLOCK_CYCLES after the long video reset");
+    u_axi.unlock();
   endtask
 
   // Both resets: a sweep, then a reset between the two start-of-frame beats
