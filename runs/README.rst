@@ -305,6 +305,46 @@ them.
      - 0
      - 902,111
      - release-1.2
+   * - V1
+     - 847dc7c
+     - SDC views of R10 and E4 on every port path against S9 and S10
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3
+   * - V2
+     - 847dc7c
+     - the same with sign-off's extraction as the views' parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3
+   * - A1
+     - 847dc7c
+     - stricter antenna deck on the GDS of R10 and E4, 0 markers
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3
+   * - M1
+     - 847dc7c
+     - bench, coverage and mutants with the sharper bench, 30 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3
    * - F1
      - trial synthesis
      - global route
