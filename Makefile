@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all fill-trial fill-trial-config antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -408,6 +408,85 @@ signoff:
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Metal fill trial
+# Each revision's filled copy (tools/views.mk) goes through a sign-off run of its own with the kit's density
+# rules, DRC and timing, from a trial configuration that is the revision's own with the filled layout and the
+# density rules. The configurations are generated, and a committed copy that differs from a fresh one fails.
+# The report compares parasitics and timing with the revision's whole sign-off run, which must have run, and
+# gives no timing figure where the extraction does not see the fill.
+FILL_TRIAL_CORES ?= 2
+FILL_TRIAL_UNFILLED_base ?= $(BUILD)/signoff/$(DESIGN)
+FILL_TRIAL_UNFILLED_eco ?= $(BUILD)/signoff/$(DESIGN)_eco
+FILL_TRIAL_CONFIG_base := $(SIGNOFF_CONFIG)
+FILL_TRIAL_CONFIG_eco := $(SIGNOFF_ECO_CONFIG)
+FILL_TRIAL_NAME_base := $(DESIGN)_fill
+FILL_TRIAL_NAME_eco := $(DESIGN)_eco_fill
+FILL_TRIAL_LAYOUT = $(BUILD)/fill_trial/orfs/results/ihp-sg13g2/$(DESIGN)/$(1)
+fill_trial_config = python3 scripts/fill_trial_config.py $(2) $(3) --name $(FILL_TRIAL_NAME_$(1)) \
+  --layout $(call FILL_TRIAL_LAYOUT,$(1))
+FILL_TRIAL_CONFIG_DIR := $(FILL_TRIAL_DIR)/config
+
+fill-trial-config: scripts/fill_trial_config.py $(FILL_TRIAL_CONFIG_base) $(FILL_TRIAL_CONFIG_eco)
+	rm -rf $(FILL_TRIAL_CONFIG_DIR)
+	mkdir -p $(FILL_TRIAL_CONFIG_DIR)
+	$(foreach revision,base eco, \
+	  $(call fill_trial_config,$(revision),$(FILL_TRIAL_CONFIG_$(revision)),$(FILL_TRIAL_CONFIG_DIR)/$(revision).toml); \
+	  cmp signoff/fill_trial/$(notdir $(FILL_TRIAL_CONFIG_$(revision))) $(FILL_TRIAL_CONFIG_DIR)/$(revision).toml \
+	    || { echo "fill-trial-config: FAIL signoff/fill_trial/$(notdir $(FILL_TRIAL_CONFIG_$(revision))) is out of date"; exit 1; };)
+	sed 's/^sdc = \["constraints\/func.sdc"\]/sdc = ["constraints\/func.sdc", "constraints\/extra.sdc"]/' $(FILL_TRIAL_CONFIG_base) \
+	  > $(FILL_TRIAL_CONFIG_DIR)/changed_source.toml
+	$(call fill_trial_config,base,$(FILL_TRIAL_CONFIG_DIR)/changed_source.toml,$(FILL_TRIAL_CONFIG_DIR)/changed.toml)
+	! cmp -s signoff/fill_trial/$(notdir $(FILL_TRIAL_CONFIG_base)) $(FILL_TRIAL_CONFIG_DIR)/changed.toml
+	@echo "fill-trial-config: both trial configurations are up to date, and one from a changed source differs"
+
+# One revision's trial run; a FAIL verdict is a result of the trial, an ERROR or a missing report is not
+$(FILL_TRIAL_DIR)/signoff/%/report.json: $(FILL_TRIAL_RESULTS)/%/6_final.gds signoff/fill_trial/$(DESIGN).toml signoff/fill_trial/$(DESIGN)_eco.toml
+	mkdir -p $(FILL_TRIAL_DIR)/signoff
+	status=0; \
+	signoff run signoff/fill_trial/$(if $(filter eco,$*),$(DESIGN)_eco,$(DESIGN)).toml --only drc,timing \
+	  -j $(FILL_TRIAL_CORES) --out $(@D) > $(FILL_TRIAL_DIR)/signoff/$*.log 2>&1 || status=$$?; \
+	tail -1 $(FILL_TRIAL_DIR)/signoff/$*.log; \
+	test $$status -le 1 && test -s $@
+
+# Parasitics of one revision with its fill tied to ground, in sign-off's extractor
+# Sign-off's extraction passes over fill shapes. The probe extracts the filled layout at nominal
+# capacitance as it is, and again with every fill shape as a wire of VSS, which bounds the fill's
+# capacitance from above. The router's own extractor reads 3% more on the unfilled layout than
+# sign-off's, so it can't stand in.
+FILL_TRIAL_LEFS := $(VIEW_TECH_LEF) $(VIEW_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(VIEW_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+$(FILL_TRIAL_DIR)/probe/%/grounded.spef: $(FILL_TRIAL_RESULTS)/%/6_final.def scripts/fill_trial_probe.tcl
+	mkdir -p $(@D)
+	PROBE_LEFS="$(FILL_TRIAL_LEFS)" PROBE_DEF=$< PROBE_GROUND=VSS PROBE_RULES=$(VIEW_RCX_RULES) \
+	  PROBE_UNFILLED_SPEF=$(@D)/unfilled.spef PROBE_SPEF=$@.new \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/fill_trial_probe.tcl > $(@D)/probe.log 2>&1 \
+	  || { tail -5 $(@D)/probe.log; exit 1; }
+	grep fill_trial_probe: $(@D)/probe.log
+	mv $@.new $@
+
+# The report, and a copy of the trial's parasitics without one net, which must fail
+fill-trial: fill-trial-config fill-trial-layouts
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(FILL_TRIAL_DIR)/signoff/base/report.json \
+	  $(FILL_TRIAL_DIR)/signoff/eco/report.json
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(FILL_TRIAL_DIR)/probe/base/grounded.spef \
+	  $(FILL_TRIAL_DIR)/probe/eco/grounded.spef
+	python3 scripts/fill_trial_report.py --out $(FILL_TRIAL_DIR)/report.rst \
+	  $(foreach revision,base eco,--run $(revision) $(FILL_TRIAL_DIR)/signoff/$(revision) $(FILL_TRIAL_UNFILLED_$(revision)) \
+	    $(FILL_TRIAL_RESULTS)/$(revision)/6_final.def $(FILL_TRIAL_DIR)/probe/$(revision))
+	rm -rf $(FILL_TRIAL_DIR)/faults
+	mkdir -p $(FILL_TRIAL_DIR)/faults/short/parasitics $(FILL_TRIAL_DIR)/faults/short/drc
+	cp $(FILL_TRIAL_DIR)/signoff/base/report.json $(FILL_TRIAL_DIR)/faults/short/
+	cp $(FILL_TRIAL_DIR)/signoff/base/drc/density.log $(FILL_TRIAL_DIR)/signoff/base/drc/density.lyrdb \
+	  $(FILL_TRIAL_DIR)/faults/short/drc/
+	cp $(FILL_TRIAL_DIR)/signoff/base/parasitics/fast_1p32V_m40C.spef $(FILL_TRIAL_DIR)/faults/short/parasitics/
+	awk '/^\*D_NET/ && !done {skip = 1; done = 1} skip && /^\*END/ {skip = 0; next} !skip' \
+	  $(FILL_TRIAL_DIR)/signoff/base/parasitics/slow_1p08V_125C.spef > $(FILL_TRIAL_DIR)/faults/short/parasitics/slow_1p08V_125C.spef
+	! python3 scripts/fill_trial_report.py --out $(FILL_TRIAL_DIR)/faults/short.rst --run base $(FILL_TRIAL_DIR)/faults/short \
+	  $(FILL_TRIAL_UNFILLED_base) $(FILL_TRIAL_RESULTS)/base/6_final.def $(FILL_TRIAL_DIR)/probe/base > $(FILL_TRIAL_DIR)/faults/short.log
+	grep 'fill_trial_report: FAIL base: 1 nets are in one parasitics file only' $(FILL_TRIAL_DIR)/faults/short.log
+	@echo "fill-trial: report in $(FILL_TRIAL_DIR)/report.rst, and the short parasitics fail"
 
 clean:
 	rm -rf $(LINT_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_inputs $(VIEWS_DIR) \

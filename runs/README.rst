@@ -355,6 +355,26 @@ them.
      -
      -
      - upper-band
+   * - T1
+     - 847dc7c
+     - fill trial of R10, sign-off of DRC with density and timing, SIGNOFF FAIL on density alone
+     - not measured (extraction ignores fill)
+     -
+     - not measured
+     -
+     - 19 density markers, no other
+     - 902,111
+     - fill-trial
+   * - T2
+     - 847dc7c
+     - fill trial of E4, the same
+     - not measured (extraction ignores fill)
+     -
+     - not measured
+     -
+     - 19 density markers, no other
+     - 902,111
+     - fill-trial
 
 The floorplan check in CI runs on every placement. Its first run on R2 found the scan-out
 gates and spare cells without supply connections (record placed-timing).
