@@ -226,3 +226,46 @@ sdc-views-check: $(foreach revision,$(VIEW_REVISIONS),sdc-views-check-$(revision
 sdc-views-timing: $(foreach revision,$(VIEW_REVISIONS),sdc-views-timing-$(revision))
 
 model-check-views: $(foreach revision,$(VIEW_REVISIONS),model-check-views-$(revision))
+
+# Metal fill trial layouts
+# A copy of each revision's routed database gets the platform's fill on Metal1 to Metal5, the layers that the
+# abstract blocks, inside the core. The filled DEF is then streamed to GDS by the flow's own merge step, in a
+# work folder of the trial, so the delivered layout and views stay unfilled. FILL_TRIAL_SOURCE_base and
+# FILL_TRIAL_SOURCE_eco can name another folder of routed results.
+FILL_TRIAL_DIR := $(BUILD)/fill_trial
+FILL_TRIAL_WORK := $(abspath $(FILL_TRIAL_DIR))/orfs
+FILL_TRIAL_RESULTS := $(FILL_TRIAL_WORK)/results/ihp-sg13g2/$(DESIGN)
+FILL_TRIAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_TRIAL_RULES := $(FILL_TRIAL_DIR)/fill_rules.json
+FILL_TRIAL_SOURCE_base ?= $(FLOW_RESULTS)
+FILL_TRIAL_SOURCE_eco ?= $(ECO_RESULTS)
+FILL_TRIAL_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+  WORK_HOME=$(FILL_TRIAL_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(VIEW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+$(FILL_TRIAL_RULES): $(VIEW_PLATFORM)/fill.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	  rules["layers"] = {name: rules["layers"][name] for name in sys.argv[3:]}; \
+	  json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@ $(FILL_TRIAL_LAYERS)
+
+define FILL_TRIAL_RULES_OF
+$(FILL_TRIAL_RESULTS)/$(1)/6_final.def: $(FILL_TRIAL_SOURCE_$(1))/6_final.odb $(FILL_TRIAL_RULES) scripts/fill_trial.tcl
+	rm -rf $(FILL_TRIAL_RESULTS)/$(1) $(FILL_TRIAL_WORK)/objects/ihp-sg13g2/$(DESIGN)/$(1)
+	mkdir -p $$(@D) $(FILL_TRIAL_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(1)
+	FILL_ODB=$$< FILL_RULES=$(abspath $(FILL_TRIAL_RULES)) FILL_LAYERS="$(FILL_TRIAL_LAYERS)" FILL_DEF=$$@.new \
+	  $(VIEW_PNR) scripts/fill_trial.tcl > $(FILL_TRIAL_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(1)/6_fill_trial.log 2>&1 \
+	  || { tail -5 $(FILL_TRIAL_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(1)/6_fill_trial.log; exit 1; }
+	grep fill_trial: $(FILL_TRIAL_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(1)/6_fill_trial.log
+	cp $(FILL_TRIAL_SOURCE_$(1))/6_final.v $(FILL_TRIAL_SOURCE_$(1))/6_final.sdc $$(@D)/
+	mv $$@.new $$@
+
+$(FILL_TRIAL_RESULTS)/$(1)/6_final.gds: $(FILL_TRIAL_RESULTS)/$(1)/6_final.def
+	$(FILL_TRIAL_FLOW_MAKE) FLOW_VARIANT=$(1) do-gds
+	test -s $$@
+endef
+
+$(foreach revision,base eco,$(eval $(call FILL_TRIAL_RULES_OF,$(revision))))
+
+.PHONY: fill-trial-layouts
+fill-trial-layouts: $(foreach revision,base eco,$(FILL_TRIAL_RESULTS)/$(revision)/6_final.gds)
