@@ -648,6 +648,10 @@ files.
    * - ``obelisk_ofm_*.lib``
      - written on the layout tool's parasitics
      - written on sign-off's parasitics, within 21 ps of the flat layout
+   * - metal fill
+     - left to the chip, untried
+     - still left to the chip; the fill trial (runs T1 and T2) shows what the chip's fill
+       must reach over the block (Metal fill)
 
 Release 1.2
 -----------
@@ -1237,5 +1241,5 @@ Left to the chip
 ----------------
 
 The kit's density rules are met at the chip, over the block too (see Metal fill). The
-stricter antenna deck, which counts only drivers on the same level, was not
-run on the block. The chip's router has not been tried on the abstract.
+stricter antenna deck finds no marker on either layout (run A1), but the chip's router has
+not been tried on the abstract and its antenna figures.
