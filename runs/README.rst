@@ -8,7 +8,7 @@ on wire estimates, so it is an estimate until the layout is routed and extracted
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
 its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
-runs are compared with; release 1.2's runs S9 to S12 gave the same figures. Release 1.1's were those of S3 and of the record run of E3. The
+runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -305,6 +305,46 @@ them.
      - 0
      - 902,111
      - release-1.2
+   * - S13
+     - 847dc7c
+     - whole sign-off of R10 in ``make signoff`` for release 1.3, SIGNOFF PASS
+     - 1.031
+     - 0
+     - 0.030 (func and shift, fast)
+     -
+     - 0
+     - 902,111
+     - release-1.3
+   * - S14
+     - 847dc7c
+     - whole sign-off of E4 in ``make signoff`` for release 1.3, SIGNOFF PASS
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     -
+     - 0
+     - 902,111
+     - release-1.3
+   * - S15
+     - 847dc7c
+     - release run of R10 for release 1.3, SIGNOFF PASS
+     - 1.031
+     - 0
+     - 0.030 (func and shift, fast)
+     -
+     - 0
+     - 902,111
+     - release-1.3
+   * - S16
+     - 847dc7c
+     - release run of E4 for release 1.3, SIGNOFF PASS
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     -
+     - 0
+     - 902,111
+     - release-1.3
    * - V1
      - 847dc7c
      - SDC views of R10 and E4 on every port path against S9 and S10

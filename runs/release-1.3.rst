@@ -100,3 +100,51 @@ Coverage stays at 100% of lines and 98.3% of branches, and the block time at 274
 Each of the four mutants was also run alone on a bench built from sign-off's mutated RTL,
 and each fails its new check (design review, Surviving mutants). Sign-off notes that the
 bench's 70 s of simulation is over its 40 s guide, as the 81 s of release 1.2 was.
+
+Sign-off and release runs (S13 to S16)
+--------------------------------------
+
+``make signoff`` ran on a clean clone of the release commit 1ffa5e2 with the locked limits
+beside it, and exited 0 in 4,173 s. The last two DRC processes of the fill trial (runs T1
+and T2, one core each) were still running during its first 16 minutes. Both whole runs
+ended SIGNOFF PASS with the lock and the record judged, and gave the figures of S7 and S8
+but for the mutants::
+
+    SIGNOFF PASS obelisk_ofm: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS obelisk_ofm_eco: 32 passed; not applicable: levels, faults
+    own-checks: 24 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, hold (ns)
+     - Mutants, all and control
+     - Time
+   * - S13 (base, whole)
+     - SIGNOFF PASS, 31 passed
+     - 1.031, 0.030
+     - 100%, 100%
+     - in ``make signoff``
+   * - S14 (ECO, whole)
+     - SIGNOFF PASS, 32 passed
+     - 1.032, 0.030
+     - 100%, 100%
+     - in ``make signoff``
+   * - S15 (base, release)
+     - SIGNOFF PASS, 31 passed
+     - 1.031, 0.030
+     -
+     - 1,357 s
+   * - S16 (ECO, release)
+     - SIGNOFF PASS, 32 passed
+     - 1.032, 0.030
+     -
+     - 1,152 s
+
+In ``make signoff`` the stricter antenna deck took 703 s for both layouts, again with 0
+markers, and ``make sdc-views-timing`` found every port path within 0.5 ps of S13 and S14.
+The release runs ran one at a time on the same clone with nothing else running. As sign-off
+notes, their DRC leaves out the kit's extra rules and the density rules for a block of over
+10,000 cells.
