@@ -235,3 +235,70 @@ $(BUILD)/signoff_inputs/power_sources.toml: $(FLOW_RESULTS)/6_final.def scripts/
 $(BUILD)/signoff_inputs/eco/power_sources.toml: $(ECO_RESULTS)/6_final.def scripts/power_sources.py
 	mkdir -p $(@D)
 	python3 scripts/power_sources.py $< $@
+
+# 135 MHz speed grade
+# Its own synthesis at the level's core period, and its own flow in a work folder apart from the base's, whose
+# floorplan step empties that folder. The level starts from the same RTL and takes the ECO revision's outline
+# and pins (flow/config_135.mk).
+SYNTH_135_DIR := $(BUILD)/synth_135
+SYNTH_135_NETLIST := $(SYNTH_135_DIR)/$(DESIGN).v
+SYNTH_135_SDC := constraints/l135/func.sdc
+SYNTH_135_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_135_SDC) tools/synth.tcl
+
+$(SYNTH_135_DIR)/inputs.sha256: FORCE
+	@$(call content_stamp,sha256sum $(SYNTH_135_INPUTS) && $(SYNTH_EXE) --version)
+
+$(SYNTH_135_NETLIST): $(SYNTH_135_DIR)/inputs.sha256
+	rm -rf $@ $(SYNTH_135_DIR)/stages
+	SYNTH_SDC=$(SYNTH_135_SDC) $(SYNTH_EXE) tools/synth.tcl $(SYNTH_135_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_135_DIR)/synth.log
+	test -s $@
+	! grep '\[SDC-002\]' $(SYNTH_135_DIR)/synth.log
+
+.PHONY: synth-135
+synth-135: $(SYNTH_135_NETLIST)
+
+L135_CONFIG := flow/config_135.mk
+L135_WORK := $(abspath $(BUILD))/orfs_135
+L135_RESULTS := $(L135_WORK)/results/ihp-sg13g2/$(DESIGN)/l135
+L135_INPUTS = $(SYNTH_135_NETLIST) $(SYNTH_135_DIR)/report.txt $(FLOW_CONFIG) $(L135_CONFIG) $(wildcard flow/*.tcl) \
+  $(wildcard flow/l135/*) constraints/l135/func.sdc constraints/l135/shift.sdc constraints/shift.sdc tools/routed_repair.tcl
+L135_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(L135_CONFIG)) \
+  WORK_HOME=$(L135_WORK) \
+  FLOW_VARIANT=l135 \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_135_NETLIST)) \
+  SYNTH_REPORT=$(abspath $(SYNTH_135_DIR))/report.txt \
+  -o $(L135_RESULTS)/1_2_yosys.v \
+  -o $(L135_RESULTS)/1_2_yosys.sdc
+
+$(L135_WORK)/inputs.sha256: $(SYNTH_135_NETLIST) FORCE
+	@$(call content_stamp,sha256sum $(L135_INPUTS) && $(PNR_EXE) --version)
+
+$(L135_RESULTS)/2_floorplan.odb: $(L135_WORK)/inputs.sha256
+	rm -rf $(L135_WORK)/results $(L135_WORK)/logs $(L135_WORK)/reports $(L135_WORK)/objects
+	mkdir -p $(L135_RESULTS)
+	cp $(SYNTH_135_NETLIST) $(L135_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_135_SDC) $(L135_RESULTS)/1_2_yosys.sdc
+	$(L135_MAKE) floorplan
+
+$(L135_RESULTS)/3_3_place_gp.odb: $(L135_RESULTS)/2_floorplan.odb
+	$(L135_MAKE) $@
+
+$(L135_RESULTS)/3_place.odb: $(L135_RESULTS)/3_3_place_gp.odb
+	$(L135_MAKE) $@
+
+$(L135_RESULTS)/6_final.gds $(L135_RESULTS)/6_final.def $(L135_RESULTS)/6_final.v $(L135_RESULTS)/6_final.odb &: \
+  $(L135_RESULTS)/3_3_place_gp.odb
+	$(L135_MAKE) finish
+
+.PHONY: floorplan-135 place-135 cts-135 route-135 final-135
+floorplan-135: $(L135_RESULTS)/2_floorplan.odb
+
+place-135: $(L135_RESULTS)/3_place.odb
+
+cts-135 route-135: $(L135_RESULTS)/3_3_place_gp.odb
+	$(L135_MAKE) $(subst -135,,$@)
+
+final-135: $(L135_RESULTS)/6_final.gds

@@ -35,7 +35,9 @@ set_thread_count 4
 
 # Design and constraints
 read_slang -top obelisk_ofm {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The constraints of the level: the base's unless SYNTH_SDC names a level's own
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # Keep the instantiated clock gates, also where their enable is constant
 set clock_gates [get_cells -filter {ref_name == sg13g2_slgcp_1} *.u_cell]
