@@ -491,3 +491,9 @@ fill-trial: fill-trial-config fill-trial-layouts
 clean:
 	rm -rf $(LINT_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/signoff_inputs $(VIEWS_DIR) \
 	  $(NETLIST_SIM_DIR)
+
+# 135 MHz speed grade
+# Feed points of the level's grid, which must equal the base's
+$(BUILD)/signoff_inputs/l135/power_sources.toml: $(L135_RESULTS)/6_final.def scripts/power_sources.py
+	mkdir -p $(@D)
+	python3 scripts/power_sources.py $< $@
