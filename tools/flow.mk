@@ -302,3 +302,35 @@ cts-135 route-135: $(L135_RESULTS)/3_3_place_gp.odb
 	$(L135_MAKE) $(subst -135,,$@)
 
 final-135: $(L135_RESULTS)/6_final.gds
+
+# The level's placed views, its equivalence proof and its runs in the flow's environment
+PLACED_135_DIR := $(BUILD)/orfs_135/placed
+PLACED_135_DEF := $(PLACED_135_DIR)/$(DESIGN).def
+PLACED_135_NETLIST := $(PLACED_135_DIR)/$(DESIGN).v
+
+$(PLACED_135_DEF) $(PLACED_135_NETLIST) &: $(L135_RESULTS)/3_3_place_gp.odb tools/write_views.tcl
+	mkdir -p $(PLACED_135_DIR)
+	rm -f $(PLACED_135_DEF) $(PLACED_135_NETLIST)
+	VIEWS_ODB=$< VIEWS_DEF=$(PLACED_135_DEF) VIEWS_NETLIST=$(PLACED_135_NETLIST) \
+	  $(PNR_EXE) -exit -no_init -no_splash tools/write_views.tcl 2>&1 | tee $(PLACED_135_DIR)/write_views.log
+
+EQUIV_135_DIR := $(BUILD)/eqcheck_135
+EQUIV_135_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(PLACED_135_NETLIST) $(SYNTH_135_DIR)/inputs.sha256 tools/eqcheck.sh
+
+$(EQUIV_135_DIR)/inputs.sha256: $(PLACED_135_NETLIST) FORCE
+	@$(call content_stamp,sha256sum $(EQUIV_135_INPUTS) && $(EQUIV_EXE) --version)
+
+$(EQUIV_135_DIR)/passed: $(EQUIV_135_DIR)/inputs.sha256
+	rm -f $@
+	EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(EQUIV_135_DIR) $(PLACED_135_NETLIST) $(SYNTH_135_DIR)/stages $(RTL_FILES)
+	touch $@
+
+.PHONY: equivalence-135
+equivalence-135: $(EQUIV_135_DIR)/passed
+
+CLOCK_CHECK_135_RUN = $(L135_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl) RUN_LOG_NAME_STEM=clock_tree
+GATING_RUN_l135 = $(L135_MAKE) run RUN_SCRIPT=$(abspath scripts/gating_timing.tcl) \
+  RUN_LOG_NAME_STEM=gating_$$(basename $$out .tsv) GATING_REVISION=$$revision GATING_STAGE=6_final \
+  GATING_MODE=$$mode GATING_CORNER=$$corner GATING_SDC=$$sdc GATING_SPEF=$$spef GATING_OUT=$$out
+GATING_RUN_base = $(GATING_RUN)
+GATING_RUN_eco = $(GATING_RUN)

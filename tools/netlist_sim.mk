@@ -95,3 +95,13 @@ netlist-faults:
 	  fi; \
 	done; \
 	test $$missed = 0
+
+# The same two checks on the 135 MHz level's netlist
+L135_NETLIST ?= $(L135_RESULTS)/6_final.v
+
+.PHONY: scan-shift-135 x-check-135
+scan-shift-135:
+	@netlist=$(L135_NETLIST); folder=$(NETLIST_SIM_DIR)/l135; $(SCAN_SHIFT_RUN)
+
+x-check-135:
+	@netlist=$(L135_NETLIST); folder=$(NETLIST_SIM_DIR)/l135; $(X_CHECK_RUN)

@@ -2,13 +2,16 @@
 
 # Revisions
 # Each revision's views come from its own final layout and constraints. The ECO revision's layout lands in
-# the flow's eco results folder, and VIEW_RESULTS_eco and VIEW_CONSTRAINTS_eco can name other folders.
+# the flow's eco results folder and the 135 MHz level's (l135) in its own flow's folder; VIEW_RESULTS_eco,
+# VIEW_CONSTRAINTS_eco and the like can name other folders.
 VIEWS_DIR := $(BUILD)/views
-VIEW_REVISIONS := base eco
+VIEW_REVISIONS := base eco l135
 VIEW_RESULTS_base ?= $(FLOW_RESULTS)
 VIEW_RESULTS_eco ?= $(ECO_RESULTS)
+VIEW_RESULTS_l135 ?= $(L135_RESULTS)
 VIEW_CONSTRAINTS_base ?= constraints
 VIEW_CONSTRAINTS_eco ?= constraints/eco
+VIEW_CONSTRAINTS_l135 ?= constraints/l135
 VIEW_MODES := func shift
 VIEW_THREADS ?= 4
 
@@ -60,6 +63,7 @@ compare_models = VIEW_ROLE=model VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(
 # revision first.
 VIEW_SIGNOFF_base := $(BUILD)/signoff/$(DESIGN)
 VIEW_SIGNOFF_eco := $(BUILD)/signoff/$(DESIGN)_eco
+VIEW_SIGNOFF_l135 := $(BUILD)/signoff/$(DESIGN)_135
 VIEW_TIMING_PORTS := *
 VIEW_TIMING_CORNERS := slow fast
 
