@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all fill-trial fill-trial-config antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all early-135 clock-check-135 pin-plan-check pin-match-135 picture-135 signoff-run-135 release-run-135 record-135 fill-trial fill-trial-config antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -217,7 +217,7 @@ scan-views-check: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS_DIR)/$(revision)/
 	  grep -E "scan_view: $$revision: FAIL chain $(SCAN_VIEW_CHAIN): flop $(SCAN_VIEW_SWAP) is .+ in the view, .+ in the netlist" \
 	    $$work/scan_swapped.log; \
 	done
-	@echo "scan-views-check: both views match their netlists, both swapped copies fail"
+	@echo "scan-views-check: every view matches its netlist, every swapped copy fails"
 
 # Antenna figures of each revision's abstract against its routed layout
 # Every signal pin's figures are recounted from the routed DEF with the kit's technology, cell and SRAM
@@ -245,19 +245,19 @@ antenna-views: $(foreach revision,$(VIEW_REVISIONS),$(VIEW_WORK_$(revision))/lay
 	    echo "antenna-views: FAIL $(revision) copy with a changed gate area was read cleanly"; exit 1; \
 	  fi; \
 	  grep -F 'antenna_views: FAIL $(revision): $(ANTENNA_VIEWS_PIN): ANTENNAGATEAREA' $(ANTENNA_VIEWS_DIR)/$(revision).changed.log;)
-	@echo "antenna-views: both abstracts match their routed layouts, both changed copies fail"
+	@echo "antenna-views: every abstract matches its routed layout, every changed copy fails"
 
-# Stricter antenna deck on both layouts
+# Stricter antenna deck on every layout
 # A copy of the kit's antenna deck, made at run time, that excuses a gate only where a diode joins its net on
-# the same level. Both layouts run side by side, about 14 minutes each on one core. Every marker fails the
+# the same level. The layouts run side by side, about 14 minutes each on one core. Every marker fails the
 # target. A small layout with an inverter input on a 100 um2 Metal1 plate must give markers first.
 ANTENNA_STRICT_DIR := $(BUILD)/antenna_strict
 ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_STRICT_LAYOUTS := base:$(FLOW_RESULTS)/6_final.gds eco:$(ECO_RESULTS)/6_final.gds
+ANTENNA_STRICT_LAYOUTS := base:$(FLOW_RESULTS)/6_final.gds eco:$(ECO_RESULTS)/6_final.gds l135:$(L135_RESULTS)/6_final.gds
 antenna_deck = klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc -rd threads=2 -rd input=$(1) -rd topcell=$(2) \
   -rd report=$(abspath $(ANTENNA_STRICT_DIR))/$(3).lyrdb > $(ANTENNA_STRICT_DIR)/$(3).log 2>&1
 
-antenna-strict: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds scripts/antenna_strict.py
+antenna-strict: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(L135_RESULTS)/6_final.gds scripts/antenna_strict.py
 	rm -rf $(ANTENNA_STRICT_DIR)
 	mkdir -p $(ANTENNA_STRICT_DIR)
 	python3 scripts/antenna_strict.py deck $(ANTENNA_KIT_DECK) $(ANTENNA_STRICT_DIR)/strict.drc
@@ -275,14 +275,15 @@ antenna-strict: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds scripts/a
 	  if grep -q '^deck exit' $(ANTENNA_STRICT_DIR)/$$revision.log; then tail -3 $(ANTENNA_STRICT_DIR)/$$revision.log; status=1; continue; fi; \
 	  python3 scripts/antenna_strict.py report $$revision $(ANTENNA_STRICT_DIR)/$$revision.lyrdb || status=1; \
 	done; \
-	echo "antenna-strict: both layouts in $$((SECONDS - start)) s"; \
+	echo "antenna-strict: every layout in $$((SECONDS - start)) s"; \
 	exit $$status
 
 # Continuous integration, in order
 # The sign-off groups on the RTL, the flow through global placement, the floorplan and scan check and its broken
-# inputs, the early sign-off run on the placed design and the equivalence proof of the placed netlist. The final
-# layout, the ECO, the views and their checks run in make signoff.
-CI_STEPS := bench synth place check-floorplan floorplan-faults early equivalence
+# inputs, the early sign-off run on the placed design and the equivalence proof of the placed netlist, then the
+# 135 MHz level's synthesis and its early run, which reads its constraints on its placed design. The final
+# layouts, the ECO, the views and their checks run in make signoff.
+CI_STEPS := bench synth place check-floorplan floorplan-faults early equivalence synth-135 early-135
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
@@ -296,8 +297,9 @@ ci:
 # load shares, their timing in both revisions and the workload power by group. The last two read the whole
 # sign-off runs.
 OWN_CHECKS := model-check rtl-lint check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults \
-  eco-budgets eco-sdc-check clock-check-eco scan-shift-eco x-check-eco sdc-views-check sdc-views-timing \
-  model-check-views pin-tables antenna-views scan-views-check antenna-strict gate-activity gate-activity-faults gating-timing power-groups
+  eco-budgets eco-sdc-check clock-check-eco scan-shift-eco x-check-eco clock-check-135 scan-shift-135 x-check-135 \
+  pin-plan-check pin-match-135 sdc-views-check sdc-views-timing model-check-views pin-tables antenna-views \
+  scan-views-check antenna-strict gate-activity gate-activity-faults gating-timing power-groups
 
 own-checks:
 	@failed=""; \
@@ -329,18 +331,20 @@ GATING_SDC_base := $(abspath constraints)
 GATING_SDC_eco := $(abspath constraints/eco)
 GATING_SIGNOFF_base := $(abspath $(BUILD))/signoff/$(DESIGN)
 GATING_SIGNOFF_eco := $(abspath $(BUILD))/signoff/$(DESIGN)_eco
+GATING_SDC_l135 := $(abspath constraints/l135)
+GATING_SIGNOFF_l135 := $(abspath $(BUILD))/signoff/$(DESIGN)_135
 GATING_CORNER_slow := slow_1p08V_125C
 GATING_CORNER_fast := fast_1p32V_m40C
 
 # One case: revision $(1), mode $(2), corner $(3), constraints $(4), figures $(5)
 gating_case = revision=$(1) mode=$(2) corner=$(3) sdc=$(4) \
   spef=$(GATING_SIGNOFF_$(1))/parasitics/$(GATING_CORNER_$(3)).spef out=$(abspath $(5)).tsv; \
-  $(GATING_RUN) > $(5).log 2>&1
+  $(GATING_RUN_$(1)) > $(5).log 2>&1
 
-gating-timing: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds scripts/gating_timing.tcl
+gating-timing: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(L135_RESULTS)/6_final.gds scripts/gating_timing.tcl
 	rm -rf $(GATING_DIR)
 	mkdir -p $(GATING_DIR)/faults
-	$(foreach revision,base eco,$(foreach mode,func shift,$(foreach corner,slow fast, \
+	$(foreach revision,base eco l135,$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  { $(call gating_case,$(revision),$(mode),$(corner),$(GATING_SDC_$(revision))/$(mode).sdc,$(GATING_DIR)/$(revision).$(mode).$(corner)) \
 	    || { grep -h 'gating_timing:' $(GATING_DIR)/$(revision).$(mode).$(corner).log || tail -3 $(GATING_DIR)/$(revision).$(mode).$(corner).log; \
 	         echo "gating-timing: FAIL $(revision) $(mode) $(corner)"; exit 1; }; }; \
@@ -353,7 +357,7 @@ gating-timing: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds scripts/ga
 	grep 'gating_timing: FAIL negative slack: gating_hold' $(GATING_DIR)/faults/hold.log
 	! { $(call gating_case,base,func,fast,$(abspath $(GATING_DIR))/faults/no_gate.sdc,$(GATING_DIR)/faults/no_gate); }
 	grep 'gating_timing: FAIL no timed path for gating_setup' $(GATING_DIR)/faults/no_gate.log
-	@echo "gating-timing: 8 cases passed, both broken constraints fail"
+	@echo "gating-timing: 12 cases passed, both broken constraints fail"
 
 # Workload power by group
 # Sign-off's power of each instance on the workload, by clock network, registers, combinational logic and
@@ -365,7 +369,8 @@ power-groups:
 	rm -rf $(POWER_GROUPS_DIR)
 	mkdir -p $(POWER_GROUPS_DIR)/faults/short/power
 	python3 scripts/power_groups.py --run base $(BUILD)/signoff/$(DESIGN) $(FLOW_RESULTS)/6_final.def \
-	  --run eco $(BUILD)/signoff/$(DESIGN)_eco $(ECO_RESULTS)/6_final.def --out $(POWER_GROUPS_DIR)/power_groups.tsv
+	  --run eco $(BUILD)/signoff/$(DESIGN)_eco $(ECO_RESULTS)/6_final.def \
+	  --run l135 $(BUILD)/signoff/$(DESIGN)_135 $(L135_RESULTS)/6_final.def --out $(POWER_GROUPS_DIR)/power_groups.tsv
 	cp $(BUILD)/signoff/$(DESIGN)/report.json $(POWER_GROUPS_DIR)/faults/short/
 	line=$$(awk -F'\t' 'NR > 1 && $$3 + $$4 + $$5 > most {most = $$3 + $$4 + $$5; line = NR} END {print line + 0}' \
 	  $(BUILD)/signoff/$(DESIGN)/power/instances.tsv); \
@@ -375,12 +380,12 @@ power-groups:
 	! python3 scripts/power_groups.py --run base $(POWER_GROUPS_DIR)/faults/short $(FLOW_RESULTS)/6_final.def \
 	  --out $(POWER_GROUPS_DIR)/faults/short.tsv > $(POWER_GROUPS_DIR)/faults/short.log 2>&1
 	grep 'power_groups: FAIL base: the groups add up to' $(POWER_GROUPS_DIR)/faults/short.log
-	@echo "power-groups: both revisions add up to sign-off's total, the short copy fails"
+	@echo "power-groups: every revision adds up to sign-off's total, the short copy fails"
 
-# Both whole sign-off runs side by side
-# Most of a run is the single-threaded part of the rule decks, so two runs take little longer than one.
+# The three whole sign-off runs side by side
+# Most of a run is the single-threaded part of the rule decks, so three runs take little longer than one.
 signoff-runs:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-run signoff-run-eco SIGNOFF_CORES=7
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-run signoff-run-eco signoff-run-135 SIGNOFF_CORES=5
 
 # Release runs of both revisions, after make signoff, with nothing open
 release-run:
@@ -390,7 +395,7 @@ release-run-eco:
 	signoff run $(SIGNOFF_ECO_CONFIG) --release -j $(SIGNOFF_CORES)
 
 release:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target release-run release-run-eco SIGNOFF_CORES=7
+	$(MAKE) --no-print-directory -j 3 --output-sync=target release-run release-run-eco release-run-135 SIGNOFF_CORES=5
 
 # Record the ECO's figures in runs/signoff.csv
 # Sign-off records only in a run of its own. Run this before the release runs, which compare with it.
@@ -398,12 +403,13 @@ record-eco:
 	signoff run $(SIGNOFF_ECO_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/record_eco
 
 # Every result from the committed files
-# The layout of both revisions, the views and the feed points are built first. Both whole sign-off runs go next,
-# since the view timing check reads their figures, and the own checks last. Each part runs even where the
+# The layouts of both revisions and of the 135 MHz level, the views and the feed points are built first. The
+# three whole sign-off runs go next, since the view timing check reads their figures, and the own checks last. Each part runs even where the
 # other fails, and the target fails if either does.
 signoff:
-	$(MAKE) synth place early equivalence final eco views \
-	  $(BUILD)/signoff_inputs/power_sources.toml $(BUILD)/signoff_inputs/eco/power_sources.toml
+	$(MAKE) synth place early equivalence final eco synth-135 place-135 early-135 equivalence-135 final-135 views \
+	  $(BUILD)/signoff_inputs/power_sources.toml $(BUILD)/signoff_inputs/eco/power_sources.toml \
+	  $(BUILD)/signoff_inputs/l135/power_sources.toml
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -497,3 +503,62 @@ clean:
 $(BUILD)/signoff_inputs/l135/power_sources.toml: $(L135_RESULTS)/6_final.def scripts/power_sources.py
 	mkdir -p $(@D)
 	python3 scripts/power_sources.py $< $@
+
+# The level's constraints and taps on its placed design
+early-135: $(PLACED_135_DEF)
+	signoff run signoff/obelisk_ofm_135.toml --early $(PLACED_135_DEF) --out $(BUILD)/signoff/early_135
+
+# Clock insertion delay and skew of the level's final layout
+clock-check-135: $(L135_RESULTS)/6_final.gds scripts/clock_tree.tcl
+	$(CLOCK_CHECK_135_RUN) | grep clock_tree:
+
+# The pin plan against the ECO revision's routed layout
+# The committed plan must equal the pin table written afresh from the ECO revision's DEF, and a copy with one
+# pin moved by a pitch must differ.
+PIN_PLAN := flow/l135/pin_plan.csv
+PIN_PLAN_DIR := $(BUILD)/pin_plan
+
+pin-plan-check: $(ECO_RESULTS)/6_final.def scripts/pin_order.py $(PIN_PLAN)
+	rm -rf $(PIN_PLAN_DIR)
+	mkdir -p $(PIN_PLAN_DIR)
+	python3 scripts/pin_order.py $< $(PIN_PLAN_DIR)/eco.csv
+	cmp $(PIN_PLAN) $(PIN_PLAN_DIR)/eco.csv || { echo "pin-plan-check: FAIL $(PIN_PLAN) differs from the ECO revision's pins"; exit 1; }
+	awk -F, -v OFS=, '$$1 == "vm_valid" {$$5 = sprintf("%.3f", $$5 + 1.92)} {print}' $(PIN_PLAN) > $(PIN_PLAN_DIR)/moved.csv
+	! cmp -s $(PIN_PLAN_DIR)/moved.csv $(PIN_PLAN_DIR)/eco.csv
+	@echo "pin-plan-check: the plan equals the ECO revision's pins, and a copy with vm_valid moved differs"
+
+# The level's abstract against the ECO revision's
+# Every signal pin of the 135 MHz level's abstract must have the ECO revision's name, direction, layer and
+# shape, and the outlines must be equal. A copy with vm_valid moved by a pin pitch must fail.
+PIN_MATCH_DIR := $(BUILD)/pin_match
+
+pin-match-135: $(VIEW_WORK_eco)/layout.done $(VIEW_WORK_l135)/layout.done scripts/pin_match.py
+	rm -rf $(PIN_MATCH_DIR)
+	mkdir -p $(PIN_MATCH_DIR)
+	python3 scripts/pin_match.py $(VIEW_eco)/$(DESIGN).lef $(VIEW_l135)/$(DESIGN).lef
+	awk '$$1 == "PIN" {move = ($$2 == "vm_valid")} move && $$1 == "RECT" {$$2 += 1.92; $$4 += 1.92; move = 0} {print}' \
+	  $(VIEW_l135)/$(DESIGN).lef > $(PIN_MATCH_DIR)/moved.lef
+	! python3 scripts/pin_match.py $(VIEW_eco)/$(DESIGN).lef $(PIN_MATCH_DIR)/moved.lef > $(PIN_MATCH_DIR)/moved.log
+	grep 'pin_match: FAIL vm_valid: INPUT' $(PIN_MATCH_DIR)/moved.log
+	@echo "pin-match-135: the level's pins and outline equal the ECO revision's, and the moved copy fails"
+
+# Layout picture of the level
+PICTURE_135_DEF := $(BUILD)/picture/$(DESIGN)_135.def
+
+picture-135: $(L135_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_picture.tcl
+	mkdir -p $(dir $(PICTURE_135_DEF))
+	python3 scripts/picture_def.py $< $(PICTURE_135_DEF) --nets 'clk_trunk_*' 'clk_lane_*' 'clk_upper_*' 'clk_early_*' 'clk_axi_tap*' 'clk_gates_*' 'clk_macro_*'
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_135_DEF) LAYOUT_PNG=doc/figures/layout_135.png \
+	  openroad -exit -no_splash scripts/layout_picture.tcl
+
+# Whole, release and record runs of the level
+SIGNOFF_135_CONFIG ?= signoff/obelisk_ofm_135.toml
+
+signoff-run-135: $(L135_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/l135/power_sources.toml
+	signoff run $(SIGNOFF_135_CONFIG) -j $(SIGNOFF_CORES)
+
+release-run-135:
+	signoff run $(SIGNOFF_135_CONFIG) --release -j $(SIGNOFF_CORES)
+
+record-135:
+	signoff run $(SIGNOFF_135_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/record_135

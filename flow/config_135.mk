@@ -27,4 +27,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/first_place.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 
 # Clock balance with each macro clocked ahead of its own capture registers
+# At a lead of 0.25 ns the macros stayed at the base's aim, 0.25 ns ahead of the latest tap, and the read
+# paths kept +0.125 ns at sign-off; at 0.35 ns they keep +0.177 ns, with the skew still inside 0.6 ns.
 export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
+export CAPTURE_LEAD = 0.35
+
+# Grid with narrower via stacks under the TopMetal1 straps (flow/l135/pdn.tcl)
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Placement density
+# The base's 0.60 left the lane band up to 0.8 full in 50 um windows; at 0.55 the global route's overflow fell
+# from 15 to 9 tracks on the base's grid, and to 3 with the narrower via stacks.
+export PLACE_DENSITY = 0.55

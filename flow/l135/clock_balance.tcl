@@ -11,7 +11,7 @@ set pad_cell sg13g2_buf_4
 set balance_step 0.04
 set pad_delay 0.13
 set macro_advance 0.25
-set capture_lead [expr {[info exists ::env(CAPTURE_LEAD)] ? $::env(CAPTURE_LEAD) : 0.25}]
+set capture_lead [expr {[info exists ::env(CAPTURE_LEAD)] ? $::env(CAPTURE_LEAD) : 0.35}]
 set early_advance 0.25
 set balance_rounds 4
 
