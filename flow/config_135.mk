@@ -39,3 +39,6 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # The base's 0.60 left the lane band up to 0.8 full in 50 um windows; at 0.55 the global route's overflow fell
 # from 15 to 9 tracks on the base's grid, and to 3 with the narrower via stacks.
 export PLACE_DENSITY = 0.55
+
+# Diodes on the clock inputs, then the base's repair after the tree
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl

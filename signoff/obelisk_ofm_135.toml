@@ -34,6 +34,11 @@ reason = "registers are whole 32-bit words, so the two byte-address bits are not
 committed = "signoff/power_sources.toml"
 built = "build/signoff_inputs/l135/power_sources.toml"
 
+# Power on the workload at the level's core period
+# The bench runs clk_core at +period_ns (8.5106 ns, the base's, by default).
+[power]
+workload = "test=workload +period_ns=7.4074"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
