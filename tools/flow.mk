@@ -224,8 +224,7 @@ gate-activity-faults: $(ACTIVITY_DIR)/workload.log $(SYNTH_NETLIST) scripts/gate
 	grep 'gate_activity: FAIL the log holds no gate or register lines' $(ACTIVITY_DIR)/faults/no_lines.txt
 	@echo "gate-activity-faults: every broken log fails"
 
-# Hand-off views
-include tools/views.mk
+# Hand-off views: included at the end, after the 135 MHz level's folders
 
 # Power feed points for sign-off
 $(BUILD)/signoff_inputs/power_sources.toml: $(FLOW_RESULTS)/6_final.def scripts/power_sources.py
@@ -334,3 +333,6 @@ GATING_RUN_l135 = $(L135_MAKE) run RUN_SCRIPT=$(abspath scripts/gating_timing.tc
   GATING_MODE=$$mode GATING_CORNER=$$corner GATING_SDC=$$sdc GATING_SPEF=$$spef GATING_OUT=$$out
 GATING_RUN_base = $(GATING_RUN)
 GATING_RUN_eco = $(GATING_RUN)
+
+# Hand-off views of every revision
+include tools/views.mk
