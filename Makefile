@@ -16,7 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: all early-135 clock-check-135 pin-plan-check pin-match-135 picture-135 signoff-run-135 release-run-135 record-135 fill-trial fill-trial-config antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
+.PHONY: all paths-135 early-135 clock-check-135 pin-plan-check pin-match-135 picture-135 signoff-run-135 release-run-135 record-135 fill-trial fill-trial-config antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
 
@@ -81,7 +81,7 @@ eco-budgets: $(FLOW_RESULTS)/6_final.gds scripts/eco_budgets.tcl
 
 # Worst paths per group and interface, from sign-off's parasitics
 # Run a whole sign-off first, which writes the parasitics of each corner. paths-eco times the ECO
-# revision the same way, with its own netlist, parasitics and constraints.
+# revision the same way, with its own netlist, parasitics and constraints, and paths-135 the 135 MHz level.
 PATHS_DIR ?= $(BUILD)/paths
 PATHS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 PATHS_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -114,6 +114,11 @@ paths-eco:
 	$(MAKE) --no-print-directory paths PATHS_DIR=$(BUILD)/paths/eco PATHS_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  PATHS_DEF=$(ECO_RESULTS)/6_final.def PATHS_PARASITICS=$(BUILD)/signoff/$(DESIGN)_eco/parasitics \
 	  PATHS_SDC_DIR=constraints/eco
+
+paths-135:
+	$(MAKE) --no-print-directory paths PATHS_DIR=$(BUILD)/paths/l135 PATHS_NETLIST=$(L135_RESULTS)/6_final.v \
+	  PATHS_DEF=$(L135_RESULTS)/6_final.def PATHS_PARASITICS=$(BUILD)/signoff/$(DESIGN)_135/parasitics \
+	  PATHS_SDC_DIR=constraints/l135
 
 # The ECO's constraints against the base's
 # Both are written back by the timer with their values resolved. They must be equal but for the

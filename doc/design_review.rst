@@ -383,3 +383,40 @@ the views of release 1.2 and their checks.
        every port path of both modes at both corners.
      - ``make sdc-views-timing``: all 1,778 port paths of each revision within 0.5 ps of
        sign-off; copies with the AXI credit and with a late ``vm_valid`` fail.
+
+Review of release 1.3 for the 135 MHz level
+-------------------------------------------
+
+Release 1.3's layouts were read for what a faster speed grade in the ECO revision's slot
+would need (the issue that asks for the level). The 135 MHz level takes up the first two
+findings; the third stays as release 1.3 lists it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix in the 135 MHz level
+     - Covered by
+   * - Inside the released block, inputs without a diode reach about 192 of the kit's
+       antenna ratio of 200 on Metal5, so almost any chip wire on Metal5 or above joined to
+       such a pin breaks the rule at a gate inside the block.
+     - high
+     - A diode (``sg13g2_antennanp``) on the port net of every input that drives a cell,
+       beside the first cell that it drives: 167 before the clock tree and the two clock
+       inputs after it (``flow/l135/port_diodes.tcl``). ``clk_video`` alone would have kept
+       a ratio of 109 on Metal4 had the clocks been left out, as the first layout did.
+     - ``make antenna-views``: every pin's figures, the diode's diffusion included, equal a
+       recount from the routed DEF; ``make antenna-strict``: 0 markers on the level's GDS.
+   * - The base's global route keeps 16 tracks over capacity on 15 edges, which only the
+       detailed router resolves.
+     - medium
+     - Placement density 0.55 and via stacks at most two cuts wide under the TopMetal1 straps,
+       whose full-width stacks took half the vertical tracks of the lane band's strap
+       columns: 3 tracks on 3 edges remain (not met; runs record speed-grade-135).
+     - the global router's overflow line of each layout run, L1 to L10
+   * - The block is delivered unfilled, and the platform's fill misses the density minima.
+     - medium
+     - Not taken up by the level.
+     - runs T1 and T2 (release 1.3)

@@ -619,6 +619,34 @@ inputs held low.
 each netlist in simulation. No capture has been simulated and no test pattern has been
 generated for the block.
 
+The 135 MHz level
+-----------------
+
+``obelisk_ofm_135`` is a faster speed grade of the same block: the core clock at 135 MHz
+(7.4074 ns) at the slow corner, the AXI4-Lite clock divided by two in the block (67.5 MHz), the
+video clock at 74.25 MHz and scan shift at 25 MHz as before. It is the same RTL, synthesized and
+laid out afresh (runs record speed-grade-135), and it drops into the slot that the chip gives
+the ECO revision. It is on the main branch and has not been released yet.
+
+* Unchanged for the chip: the cell name ``obelisk_ofm``, the outline (2,726.40 x 1,825.74 um),
+  every signal pin's name, direction, layer, shape and place (the pin table of the ECO
+  revision below holds for it; ``make pin-match-135`` compares the two abstracts), the
+  TopMetal1 supply straps and the power feed points (``signoff/power_sources.toml``), the port
+  budgets of the ECO revision, the scan chains' ports, clocks and protocol.
+* Changed: every view. ``make views`` writes them into ``build/views/l135`` under the same
+  file names. The chip takes the level's timing models and SDC views with it, and its own
+  clock at 7.4074 ns. The functional view's mean arrivals are ``clk_core`` 2.215 ns,
+  ``clk_axi`` 2.270 ns and ``clk_video`` 0.964 ns (the ECO revision's 2.327, 2.414 and 0.815
+  ns), so every port delay in the view differs from the ECO revision's.
+* Antenna: every input that drives a cell has an ``sg13g2_antennanp`` on its port net beside
+  the first cell that it drives (169 diodes; the 13 inputs that the register map ignores drive
+  none). The abstract gives each such pin its diode's diffusion, 2.0154 um2, as
+  ``ANTENNADIFFAREA``, so the chip's antenna check counts the chip's wire against a protected
+  gate. In release 1.3 several inputs without a diode reached about 192 of the kit's 200 on
+  Metal5 inside the block.
+* The scan chain view ``obelisk_ofm_scan.def`` is the level's own: the same eight chains, ports
+  and clocks, with the level's flops in its own shift order.
+
 Release 1.3
 -----------
 

@@ -8,7 +8,7 @@ on wire estimates, so it is an estimate until the layout is routed and extracted
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
 its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
-runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. Release 1.1's were those of S3 and of the record run of E3. The
+runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17. Its layout runs L1 to L11 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -415,6 +415,146 @@ them.
      - 19 density markers, no other
      - 902,111
      - fill-trial
+   * - L1
+     - 847dc7c
+     - 135 MHz level, first layout to GDS
+     - +0.09 (flow)
+     -
+     -
+     - 15 tracks on 13 edges
+     -
+     -
+     - speed-grade-135
+   * - Q1
+     - 847dc7c
+     - sign-off slack and electrical groups on L1
+     - +0.125
+     - 0
+     - 0.046 (fast)
+     -
+     -
+     -
+     - speed-grade-135
+   * - L2
+     - 847dc7c
+     - L1 with a capture lead of 0.35 ns
+     - +0.18 (flow)
+     -
+     -
+     - 18 tracks on 17 edges
+     -
+     -
+     - speed-grade-135
+   * - L3
+     - 847dc7c
+     - L2 at placement density 0.55
+     - +0.19 (flow)
+     -
+     -
+     - 9 tracks on 8 edges
+     -
+     -
+     - speed-grade-135
+   * - L4
+     - 847dc7c
+     - L2 at density 0.50
+     - +0.19 (flow)
+     -
+     -
+     - 13 tracks on 13 edges
+     -
+     -
+     - speed-grade-135
+   * - L5
+     - 847dc7c
+     - L3 with grid via stacks at most two cuts wide
+     - +0.24 (flow)
+     -
+     -
+     - 3 tracks on 3 edges
+     -
+     -
+     - speed-grade-135
+   * - Q2
+     - 847dc7c
+     - sign-off slack and electrical groups on L5
+     - +0.177
+     - 0
+     - 0.029 (fast)
+     -
+     -
+     -
+     - speed-grade-135
+   * - L6
+     - 847dc7c
+     - L5 with stacks one cut wide
+     - +0.16 (flow)
+     -
+     -
+     - 5 tracks on 5 edges
+     -
+     -
+     - speed-grade-135
+   * - L7
+     - 847dc7c
+     - L5 at density 0.50
+     - +0.19 (flow)
+     -
+     -
+     - 7 tracks on 7 edges
+     -
+     -
+     - speed-grade-135
+   * - L8
+     - 847dc7c
+     - L5 with a partial blockage over the window multiplexer
+     - +0.21 (flow)
+     -
+     -
+     - 7 tracks on 7 edges
+     -
+     -
+     - speed-grade-135
+   * - L9
+     - 847dc7c
+     - L8 with partial blockages at both channel mouths
+     - +0.21 (flow)
+     -
+     -
+     - 8 tracks on 8 edges
+     -
+     -
+     - speed-grade-135
+   * - L10
+     - 847dc7c
+     - L5 with diodes on the clock inputs; the level's layout
+     - +0.23 (flow)
+     -
+     -
+     - 3 tracks on 3 edges
+     -
+     -
+     - speed-grade-135
+   * - L11
+     - 847dc7c
+     - L10 with the global router in the placer's routability loop, the same placement
+     - +0.23 (flow)
+     -
+     -
+     - 3 tracks on 3 edges
+     -
+     -
+     - speed-grade-135
+   * - S17
+     - 847dc7c
+     - whole sign-off of L10 with --record, SIGNOFF PASS
+     - 0.152
+     - 0
+     - 0.041 (func and shift, fast)
+     - 3 tracks on 3 edges (L10)
+     - 0
+     - 908,096
+     - speed-grade-135
 
 The floorplan check in CI runs on every placement. Its first run on R2 found the scan-out
 gates and spare cells without supply connections (record placed-timing).
