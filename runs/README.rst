@@ -555,6 +555,36 @@ them.
      - 0
      - 908,096
      - speed-grade-135
+   * - S18
+     - 847dc7c
+     - make signoff on a clean clone of 88b71f7: whole run of R10, SIGNOFF PASS
+     - 1.031
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - speed-grade-135
+   * - S19
+     - 847dc7c
+     - the same make signoff: whole run of E4, SIGNOFF PASS
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - speed-grade-135
+   * - S20
+     - 847dc7c
+     - the same make signoff: whole run of L10, SIGNOFF PASS
+     - 0.152
+     - 0
+     - 0.041 (func and shift, fast)
+     - 3 tracks on 3 edges (L10)
+     - 0
+     - 908,096
+     - speed-grade-135
 
 The floorplan check in CI runs on every placement. Its first run on R2 found the scan-out
 gates and spare cells without supply connections (record placed-timing).

@@ -1,5 +1,5 @@
-The 135 MHz speed grade (L1 to L10, Q1, Q2, S17)
-=================================================
+The 135 MHz speed grade (L1 to L11, Q1, Q2, S17 to S20)
+=======================================================
 
 The level ``obelisk_ofm_135`` is the same RTL as release 1.3, synthesized at 7.4074 ns and laid
 out from the start into the ECO revision's slot: the released outline (2,726.40 x 1,825.74 um)
@@ -195,3 +195,20 @@ passed. They have not run together under ``make own-checks``.
 
 Also tried after L10: ``-routability_use_grt`` in the global placement (run L11) gave the same
 placement database, bit for bit, and was not kept.
+
+make signoff (S18 to S20)
+-------------------------
+
+``make signoff`` on a clean clone of commit 88b71f7, with the locked limits beside it and
+nothing else running, exited 0 in 6,092 s. It rebuilt both revisions and the level in 14
+minutes, ran the three whole runs side by side (``-j 3``, 5 threads each; about 63 minutes, the
+memory in use peaking at 40.2 GB of 47 GB), and then the 29 own checks, all passed:
+
+* S18 base: SIGNOFF PASS, 31 passed; S19 ECO: SIGNOFF PASS, 32 passed; S20 the level: SIGNOFF
+  PASS, 31 passed (the lock and the record judged in each, nothing open);
+* figures equal to S7, S8 and S17: setup 1.031, 1.032 and 0.152 ns, hold 0.030, 0.030 and
+  0.041 ns, power 61.171, 61.171 and 68.939 mW; mutants 30 of 30 and 20 of 20 in each;
+* the level's clock 2.316 ns and 0.445 ns, its stricter antenna deck 0 markers (882 s for
+  the three layouts side by side).
+
+No release run (``signoff run --release``) has been run on this clone or any other.
