@@ -211,4 +211,6 @@ memory in use peaking at 40.2 GB of 47 GB), and then the 29 own checks, all pass
 * the level's clock 2.316 ns and 0.445 ns, its stricter antenna deck 0 markers (882 s for
   the three layouts side by side).
 
-No release run (``signoff run --release``) has been run on this clone or any other.
+On that clone, alone, the level's release run (S21, ``signoff run
+signoff/obelisk_ofm_135.toml --release -j 8``) ended SIGNOFF PASS, 31 passed, the lock and the
+record judged, in 1,320 s. The base's and the ECO revision's release runs have not been run.
