@@ -626,7 +626,8 @@ The 135 MHz level
 (7.4074 ns) at the slow corner, the AXI4-Lite clock divided by two in the block (67.5 MHz), the
 video clock at 74.25 MHz and scan shift at 25 MHz as before. It is the same RTL, synthesized and
 laid out afresh (runs record speed-grade-135), and it drops into the slot that the chip gives
-the ECO revision. It is on the main branch and has not been released yet.
+the ECO revision. Release 1.4 (commit 88b71f7) releases it beside the two revisions of release
+1.3, which it keeps unchanged.
 
 * Unchanged for the chip: the cell name ``obelisk_ofm``, the outline (2,726.40 x 1,825.74 um),
   every signal pin's name, direction, layer, shape and place (the pin table of the ECO

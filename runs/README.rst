@@ -8,7 +8,7 @@ on wire estimates, so it is an estimate until the layout is routed and extracted
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
 its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
-runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17. Its layout runs L1 to L11 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
+runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. Its layout runs L1 to L12 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -545,6 +545,16 @@ them.
      -
      -
      - speed-grade-135
+   * - L12
+     - 847dc7c
+     - L10 without the rail-to-strap via stacks at x = 1,310.4 um over y = 380 to 500 um; global route, then the grid check failed
+     -
+     -
+     -
+     - 6 tracks on 6 edges
+     -
+     -
+     - speed-grade-135
    * - S17
      - 847dc7c
      - whole sign-off of L10 with --record, SIGNOFF PASS
@@ -584,6 +594,36 @@ them.
      - 3 tracks on 3 edges (L10)
      - 0
      - 908,096
+     - speed-grade-135
+   * - S21
+     - 847dc7c
+     - release run of L10 for release 1.4 on the clone of 88b71f7, SIGNOFF PASS
+     - 0.152
+     - 0
+     - 0.041 (func and shift, fast)
+     - 3 tracks on 3 edges (L10)
+     - 0
+     - 908,096
+     - speed-grade-135
+   * - S22
+     - 847dc7c
+     - release run of R10 for release 1.4 on the same clone, SIGNOFF PASS
+     - 1.031
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - speed-grade-135
+   * - S23
+     - 847dc7c
+     - release run of E4 for release 1.4 on the same clone, SIGNOFF PASS
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
      - speed-grade-135
 
 The floorplan check in CI runs on every placement. Its first run on R2 found the scan-out

@@ -1,4 +1,4 @@
-The 135 MHz speed grade (L1 to L11, Q1, Q2, S17 to S20)
+The 135 MHz speed grade (L1 to L12, Q1, Q2, S17 to S23)
 =======================================================
 
 The level ``obelisk_ofm_135`` is the same RTL as release 1.3, synthesized at 7.4074 ns and laid
@@ -196,6 +196,18 @@ passed. They have not run together under ``make own-checks``.
 Also tried after L10: ``-routability_use_grt`` in the global placement (run L11) gave the same
 placement database, bit for bit, and was not kept.
 
+Tried after S21 (run L12, an experiment on L10's inputs with a hook
+written for it, not kept): the via stacks from the Metal1 rails to the strap at x = 1,310.4 um
+removed over y = 380 to 500 um (16 stacks, 80 cuts, after the grid was built). The global route
+then kept 6 tracks on 6 edges, along the same band (x = 1,245 to 1,346 um, y = 425 to 446 um)
+and at a corner of live bank 1, and the flow's grid check stopped on the 16 pads left without
+their stacks. So the stacks do not set the band's overflow: the read data of banks 0 to 2 from
+below and of banks 5 to 7 from above meet at the window multiplexer there, in a region whose
+cells fill 0.55 of it (L10's placement, x = 1,260 to 1,380 um, y = 400 to 480 um: 447 cells),
+which is the placement density. What is left untried is to split the multiplexer's gathering
+between two places, nearer each group of banks, which changes the placement of the lanes' window
+logic and was not started for this release.
+
 make signoff (S18 to S20)
 -------------------------
 
@@ -213,4 +225,10 @@ memory in use peaking at 40.2 GB of 47 GB), and then the 29 own checks, all pass
 
 On that clone, alone, the level's release run (S21, ``signoff run
 signoff/obelisk_ofm_135.toml --release -j 8``) ended SIGNOFF PASS, 31 passed, the lock and the
-record judged, in 1,320 s. The base's and the ECO revision's release runs have not been run.
+record judged, in 1,320 s. Then, one at a time on the same clone, the base's release run (S22,
+``signoff/obelisk_ofm.toml``) ended SIGNOFF PASS, 31 passed, in 1,322 s, with the layout trial
+L12 (100 s, 6 threads) beside it near its start, and the ECO revision's (S23,
+``signoff/obelisk_ofm_eco.toml``) SIGNOFF PASS, 32 passed, in 1,313 s, alone; the lock and the
+record were judged in both, and their figures equal S7's and S8's. These three runs and the
+``make signoff`` above make commit 88b71f7 release 1.4. ``.ci/run`` on another clean clone of
+88b71f7, without the locked files and alone, passed its 9 steps in 434 s.
