@@ -8,7 +8,7 @@ on wire estimates, so it is an estimate until the layout is routed and extracted
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
 its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
-runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. Its layout runs L1 to L12 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
+runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -551,7 +551,27 @@ them.
      -
      -
      -
-     - 6 tracks on 6 edges
+     - 8 tracks on 8 edges
+     -
+     -
+     - speed-grade-135
+   * - L13
+     - 847dc7c
+     - L10 with the first multiplexer stage of banks 6 and 7 held in a region in the channel between them
+     -
+     -
+     -
+     - 14 tracks on 13 edges
+     -
+     -
+     - speed-grade-135
+   * - L14
+     - 847dc7c
+     - L13 with the region under banks 6 and 7, out of the channel
+     -
+     -
+     -
+     - 14 tracks on 12 edges
      -
      -
      - speed-grade-135

@@ -1,4 +1,4 @@
-The 135 MHz speed grade (L1 to L12, Q1, Q2, S17 to S23)
+The 135 MHz speed grade (L1 to L14, Q1, Q2, S17 to S23)
 =======================================================
 
 The level ``obelisk_ofm_135`` is the same RTL as release 1.3, synthesized at 7.4074 ns and laid
@@ -86,7 +86,8 @@ Layout runs
 
 The level does not meet the issue's aim of a global route without overflow. L10 keeps one
 track over capacity on each of three vertical edges of the lane band, at x = 1,303 to 1,332 um,
-y = 432 to 439 um (capacity 15 to 17), beside the strap column at x = 1,310 um, where the
+y = 432 to 439 um (capacity 15 to 17), and on two of them (x = 1,303 to 1,318 um) when detailed
+routing starts, after the repairs' incremental routes, beside the strap column at x = 1,310 um, where the
 window multiplexer gathers the read data. The detailed router resolves them (S17). Tried and
 not kept: lower density (L4, L7), narrower stacks (L6) and partial blockages (L8, L9), which
 moved the overflow rather than removing it. Not tried: moving the macros or the straps, which
@@ -199,14 +200,37 @@ placement database, bit for bit, and was not kept.
 Tried after S21 (run L12, an experiment on L10's inputs with a hook
 written for it, not kept): the via stacks from the Metal1 rails to the strap at x = 1,310.4 um
 removed over y = 380 to 500 um (16 stacks, 80 cuts, after the grid was built). The global route
-then kept 6 tracks on 6 edges, along the same band (x = 1,245 to 1,346 um, y = 425 to 446 um)
+then kept 8 tracks on 8 edges (6 on 6 when detailed routing started), along the same band (x = 1,245 to 1,346 um, y = 425 to 446 um)
 and at a corner of live bank 1, and the flow's grid check stopped on the 16 pads left without
 their stacks. So the stacks do not set the band's overflow: the read data of banks 0 to 2 from
 below and of banks 5 to 7 from above meet at the window multiplexer there, in a region whose
 cells fill 0.55 of it (L10's placement, x = 1,260 to 1,380 um, y = 400 to 480 um: 447 cells),
-which is the placement density. What is left untried is to split the multiplexer's gathering
-between two places, nearer each group of banks, which changes the placement of the lanes' window
-logic and was not started for this release.
+which is the placement density.
+
+Then the gathering itself (runs L13 and L14, trials with a hook written for them, not kept). The
+window multiplexer's first stage is a ``sg13g2_a22oi_1`` for each read bit and window output
+that joins two banks: 0 with 1, 2 with 3, 4 with 5 and 6 with 7, 126 to 128 cells a pair. Banks
+6 and 7 sit side by side in the top row, so their pair's 126 cells were held in a placement
+region beside those banks, to send one wire a bit down to the multiplexer in place of two.
+
+* L13: the region in the channel between banks 6 and 7 (x = 1,710 to 1,920 um, y = 900 to
+  1,160 um). The lane band at y = 432 um cleared, and the global route kept 14 tracks on 13
+  edges (12 on 12 when detailed routing started). Its congestion report lists five edges at
+  the channel's mouth below the banks (x = 1,692 to 1,735 um, y = 893 to 972 um), five at the
+  top right corner of live bank 1 (x = 1,692 to 1,721 um, y = 1,354 to 1,390 um) and two at x =
+  1,606 to 1,620 um, y = 540 to 547 um.
+* L14: the region under the two banks instead, out of the channel (x = 1,450 to 2,150 um, y =
+  900 to 967 um). The pair's cells went to the region's west end (x = 1,450 to 1,514 um), and
+  the other pairs' first stage moved from x = 1,175 to 1,349 um, y = 325 to 393 um (L10) to x =
+  1,332 to 1,483 um, y = 529 to 726 um. The global route kept 14 tracks on 12 edges (11 on 10
+  when detailed routing started): at the corner of live bank 1 (3 tracks on one edge) and along
+  y = 576 to 605 um, x = 1,332 to 1,469 um, beside the moved multiplexer.
+
+So the overflow follows the multiplexer and the channel corners: the read data of eight banks
+must cross the core to one place, and each move of part of it loads another crossing. The
+corner of live bank 1 also overflowed in L12 to L14, never in L10. A layout without overflow
+needs the window multiplexer's placement planned as a whole (where each pair meets, and the
+channels they use), which was not done for this release.
 
 make signoff (S18 to S20)
 -------------------------
