@@ -420,3 +420,65 @@ findings; the third stays as release 1.3 lists it.
      - medium
      - Not taken up by the level.
      - runs T1 and T2 (release 1.3)
+
+Confirmed fault flags (release 1.5)
+-----------------------------------
+
+Release 1.5 changes the function of the fault outputs in the metal revision
+``obelisk_ofm_eco_m1`` of the ECO revision, behind the build option ``OFM_CONFIRM_FAULTS``
+(specification, Confirmed fault flags). The first row is the change and its reason. The
+second is a finding about the spare cells that a metal-only change can use, and it stays
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - One disturbed frame (a wiper pass, a flash) gives a verdict that raises a fault, and
+       the fault outputs trip the safety manager on that single verdict.
+     - medium
+     - With the option, each of ``flt_*`` and ``STATUS`` bits 0 to 2 is set only when the
+       verdict and the last verdict before it since the core reset both raise the flag.
+       ``IRQ_STATUS`` bit 1, the verdict registers and the log stay raw, so software sees
+       a first raise at once. The option's default is the released function, so the
+       released levels synthesize to the netlist of release 1.4 (commit 88b71f7), and a
+       proof that make runs compares them.
+     - The reference model's tests of the option (a single raise, two in a row, raise,
+       clear and raise, an abort between two raises, a core reset, a region count of 0),
+       which fail when the model's rule is broken (``--inject single-verdict``). A bench
+       run of the RTL with the option is not recorded yet (open).
+   * - A metal-only change outside the southeast pocket has no spare cell within reach.
+       The only spares are the pocket's 38 gates (8 ``nand2``, 8 ``nor2``, 6 ``inv``, 4
+       ``buf_2``, 4 ``mux2``, 4 ``a21oi``, 4 ``o21ai``) and 12 scan flops
+       (``sg13g2_sdfrbpq_1``), each with a tie cell of its own, created after global
+       placement (``flow/finish.tcl``). A fix in the lanes, the window fetch or the AXI
+       register map, which lies about 1.6 mm north of the pocket, needs a base-layer
+       respin.
+     - medium
+     - None in this revision. The next base-layer layout should carry spare gates and
+       flops spread over every unit's area, about 1% of each unit's cell area with their
+       ties, in the pocket's mix of about three gates to a flop. Each flop takes its
+       unit's clock and reset before the clock tree is built, so that the tree takes it as
+       a sink and a later metal change does not touch the tree.
+     - Open. No layout carries the spread spares yet.
+
+The share is derived from the pocket's set and the unit sizes. By the kit's cell sizes the
+pocket's 38 gates take 330 um\ :sup:`2`, its 12 flops 762 um\ :sup:`2` and their 50 tie
+cells 363 um\ :sup:`2`, 1,455 um\ :sup:`2` in all, which is 0.23% of the 644,840
+um\ :sup:`2` of standard cells of run R9, all in one corner. The unit sizes come from the
+first synthesis (run R1), where a lane synthesized alone was about 930 cells, the vote
+unit 3,800, the window fetch 3,400, the predictor 3,100 and the template 2,400. At R1's
+mean cell area of 18.2 um\ :sup:`2` (657,217 um\ :sup:`2` over 36,124 cells) these are
+estimates of about 16,900 um\ :sup:`2` for a lane and 69,000, 62,000, 56,000 and 44,000
+um\ :sup:`2` for the others, and the remaining units (line writer, FIFOs, scheduler,
+merge, log, AXI register map, clock and reset) share about 155,000 um\ :sup:`2`. 1% of a
+lane, about 170 um\ :sup:`2`, holds one spare flop and five gates with their ties
+(151 um\ :sup:`2`), enough to add a register and its logic in that lane. At 0.4%
+(68 um\ :sup:`2`) a lane could not hold one flop with its tie (71 um\ :sup:`2`). 1% of
+the whole block is about 6,450 um\ :sup:`2`, about 4.4 times the pocket's set, and the
+5,000 um\ :sup:`2` beyond the pocket add about 0.1 point to the 52% starting utilization
+of the 4.88 mm\ :sup:`2` core unless the outline counts them.

@@ -76,7 +76,9 @@ synchronizers, and ``scan_mode``, which is static.
      - out
      - 1 each
      - ``clk_core``
-     - frame verdict, held until the next verdict
+     - frame verdict, held until the next verdict. With the build option
+       ``OFM_CONFIRM_FAULTS`` a flag is set only when two verdicts in a row raise it
+       (Confirmed fault flags).
    * - ``sts_verdict_valid``
      - out
      - 1
@@ -204,14 +206,16 @@ write changes. W1C bits are cleared by writing 1.
      - ``STATUS``
      - RO
      - 0
-     - 0 ``flt_frozen``, 1 ``flt_misaligned``, 2 ``flt_untextured``, 3 a good sample has
-       been received since reset, 4 ``sts_stream_error``, 5 a frame is being processed
+     - 0 ``flt_frozen``, 1 ``flt_misaligned``, 2 ``flt_untextured`` (confirmed with the
+       build option), 3 a good sample has been received since reset, 4
+       ``sts_stream_error``, 5 a frame is being processed
    * - 0x008
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - 0 verdict given, 1 verdict with a fault flag set, 2 stream error, 3 sample
-       rejected, 4 log overflow (a frame had more than 128 outliers)
+     - 0 verdict given, 1 verdict that raises a fault flag (also with the build option,
+       before any confirmation), 2 stream error, 3 sample rejected, 4 log overflow (a
+       frame had more than 128 outliers)
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -355,6 +359,60 @@ The verdict registers (``STATUS`` bits 2:0, ``FRAME_COUNT``, ``BLOCK_CYCLES`` bi
 Calibration, margin, texture, flat, frozen, vote and stale registers are sampled when a
 frame's processing starts, so a write during a frame takes effect with the next frame.
 
+Confirmed fault flags
+---------------------
+
+The metal revision ``obelisk_ofm_eco_m1`` is built with the option ``OFM_CONFIRM_FAULTS``,
+and the released levels ``obelisk_ofm``, ``obelisk_ofm_eco`` and ``obelisk_ofm_135``
+without it. With the option, ``flt_frozen``, ``flt_misaligned`` and ``flt_untextured`` and
+``STATUS`` bits 0 to 2 are set at a verdict that raises the flag when the last verdict
+before it since the core reset raised it too, and cleared at a verdict that does not raise
+it (specification, Confirmed fault flags). ``IRQ_STATUS`` bit 1, ``FRAME_COUNT``, the
+region verdict and tally registers and the log follow each verdict as without the option.
+``sts_verdict_valid`` pulses at every verdict, whether or not a flag changes.
+
+The safety manager's software therefore sees a first raise at once in ``IRQ_STATUS`` bit 1
+and in ``REGION_VERDICT_A`` and ``REGION_VERDICT_B``, while the pins and ``STATUS`` show
+the flag only from the second verdict in a row that raises it. For one flag, starting from
+a core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Its verdict
+     - ``IRQ_STATUS`` bit 1 at the verdict
+     - Flag on the pin and in ``STATUS``
+   * - 1
+     - raises the flag
+     - set
+     - 0
+   * - 2
+     - raises the flag
+     - set
+     - 1
+   * - 3
+     - none (aborted)
+     - unchanged
+     - 1
+   * - 4
+     - does not raise it
+     - unchanged
+     - 0
+   * - 5
+     - raises the flag
+     - set
+     - 0
+   * - 6
+     - raises the flag
+     - set
+     - 1
+
+``IRQ_STATUS`` bit 1 is W1C, so software that clears it after each interrupt sees it set
+again at every verdict that raises a flag. ``STATUS`` bits 2:0 can read 0 while the region
+verdict registers show enough regions for a fault, which is the first raise waiting for
+its confirmation.
+
 Log entries
 -----------
 
@@ -436,9 +494,10 @@ previous frame ``N``.
 An abort (a stream error or a video reset) ends every frame that has no verdict yet: the
 frame being searched and the frame being received. The search stops at the end of the
 current block, the log half being written is emptied, ``FRAME_COUNT`` bits 31:16 count one
-abort, and no verdict is given, so ``flt_*`` keep the previous verdict. The line buffers
-are then empty, and the writer and the scheduler both restart at block row 0 before the
-next pair of start-of-frame beats is accepted.
+abort, and no verdict is given, so ``flt_*`` keep the previous verdict. With the build
+option the abort neither confirms nor clears a flag (Confirmed fault flags). The line
+buffers are then empty, and the writer and the scheduler both restart at block row 0
+before the next pair of start-of-frame beats is accepted.
 
 Resets
 ------
@@ -457,7 +516,8 @@ must run while a reset pin is low. In scan mode the synchronizers are bypassed.
    * - ``rst_core_n``
      - 170 ns
      - all core and AXI registers, both video FIFOs (both sides), the ready outputs;
-       ``flt_*`` read 0 and every register returns to its reset value
+       ``flt_*`` read 0 and every register returns to its reset value, and with the
+       build option the first verdict after it sets no flag
      - nothing of the block
    * - ``rst_video_n``
      - 170 ns

@@ -9,9 +9,10 @@ IHP SG13G2 block, ``obelisk_ofm``, closed at 117.5 MHz at the slow corner (1.08 
 125 C), with 33,400 cells planned at 16 lanes (Size) and 13 SRAM macros. The ports,
 registers and reset rules are in the interface page (Obelisk-OFM interface). The Python
 reference model in ``model/`` implements the search, the prediction, the classes, the
-verdict and the log contents of this page bit for bit. It has no notion of time, so stalls, block times,
-aborts, frame pairing, the log halves and the AXI port are checked by the testbench
-against this page directly.
+verdict and the log contents of this page bit for bit, and the fault outputs over a
+sequence of verdicts with and without the confirmed fault flags. It has no notion of time,
+so stalls, block times, aborts, frame pairing, the log halves and the AXI port are checked
+by the testbench against this page directly.
 
 Data flow
 ---------
@@ -323,6 +324,56 @@ in every verdict. The shares and region counts are the fields of
 change within 6 core cycles of the merge unit's result of the frame's last block, and
 ``sts_verdict_valid`` pulses in that cycle, because the safety manager samples the verdict
 at a fixed offset. A frame that is aborted gives no verdict.
+
+Confirmed fault flags
+---------------------
+
+A single disturbed frame, such as a wiper pass or a flash, gives a verdict that raises a
+fault, and the safety manager trips on it. The build option ``OFM_CONFIRM_FAULTS`` (a
+Verilog define) therefore makes each fault output wait for a second verdict. The metal
+revision ``obelisk_ofm_eco_m1`` of the ECO revision is built with the option. The
+released levels ``obelisk_ofm``, ``obelisk_ofm_eco`` and ``obelisk_ofm_135`` are built
+without it, and their fault outputs follow each verdict as the previous section gives.
+
+With the option, a verdict raises a flag when the previous section's rule holds for it.
+``flt_frozen``, ``flt_misaligned`` and ``flt_untextured``, and ``STATUS`` bits 0 to 2 that
+read them, are set at a verdict that raises the flag when the verdict before it raised the
+flag too, and cleared at a verdict that does not raise it. The verdict before is the last
+verdict given since the core reset. Each flag is confirmed on its own, so a frozen raise
+followed by a misaligned raise sets neither flag. The top level keeps the flags raised by
+the last verdict in ``fault_raised_q``, which loads with the fault outputs at each verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdicts since the core reset, for one flag
+     - The flag after the last
+   * - raise
+     - 0
+   * - raise, raise
+     - 1
+   * - raise, raise, no raise
+     - 0
+   * - raise, no raise, raise
+     - 0
+   * - raise, aborted frame, raise
+     - 1
+   * - raise, raise, aborted frame
+     - 1
+
+After a core reset the first verdict sets no flag, because no verdict came before it. A
+video reset does not clear ``fault_raised_q``. An aborted frame gives no verdict, so it
+neither confirms nor clears a flag. A raise before the abort and a raise after it set the
+flag, and a flag that is set stays set through the abort. The rules apply to zero settings
+too, so a region count of 0, which raises its flag at every verdict, sets its flag from the
+second verdict after the core reset on.
+
+Everything else stays as each verdict gives it. ``IRQ_STATUS`` bit 1 is set at every
+verdict that raises a flag, confirmed or not, so software sees a first raise at once. The
+region verdict and tally registers, ``FRAME_COUNT`` and the log change at each verdict as
+without the option. ``sts_verdict_valid`` pulses at every verdict, in the cycle in which
+the fault outputs load, and the 6-cycle bound of the verdict holds, since the option adds
+no cycle. All other outputs and registers and the 280-cycle block time are unchanged.
 
 Outlier log
 -----------
@@ -738,12 +789,25 @@ and skew, the scan shift and the reset outputs of its netlist, and its own sign-
 configuration, which holds the clock tree, logic, outline and every other pin to the base
 and bounds the cells added or moved.
 
+The metal revision ``obelisk_ofm_eco_m1`` is the ECO revision's layout changed in metal
+only, with spare cells of the southeast pocket, to carry the confirmed fault flags
+(Confirmed fault flags). It keeps the ECO revision's outline, pins, clocks and port
+budgets.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 847dc7c, the last change to ``rtl/``. The first freeze, at
-commit b4f6be0 after the first full layout and sign-off pass, was lifted for one change:
-the data clock gates (Clock gating), whose reasons were the size of release 1.1 (42,612
-cells against the planned 32,000, run R4) and the clock power of its workload (15.3 of
-80.2 mW in run P1). A later change to the RTL needs a reason from a report, a review or a
-failing test, and that reason is recorded in the design review.
+Up to release 1.4 the RTL is frozen at commit 847dc7c, its last change to ``rtl/``. The
+first freeze, at commit b4f6be0 after the first full layout and sign-off pass, was lifted
+for one change: the data clock gates (Clock gating), whose reasons were the size of
+release 1.1 (42,612 cells against the planned 32,000, run R4) and the clock power of its
+workload (15.3 of 80.2 mW in run P1). A later change to the RTL needs a reason from a
+report, a review or a failing test, and that reason is recorded in the design review.
+
+Release 1.5 changes the RTL once more, for the confirmed fault flags (Confirmed fault
+flags). The reason is a change of function that the chip asks for, because a single
+disturbed frame trips the safety manager. The change sits behind a build option whose
+default is the released function, so that the released levels keep their function and
+their netlist. Built without the option, the RTL synthesizes to the same netlist as
+release 1.4 (commit 88b71f7), and a proof that make runs compares them. The design review
+records the change (Confirmed fault flags).

@@ -408,6 +408,42 @@ def run_frame(seed, noise_on, motion, speed, yaw, config, usable=True):
     return evaluate(best_sad, second_sad, best_dx, best_dy, ex, ey, config, usable)
 
 
+# Fault outputs
+
+class FaultOutputs:
+    """flt_* (STATUS bits 2:0) and IRQ_STATUS bits 0, 1 and 4 over the frames since a core reset."""
+
+    def __init__(self, confirm_faults=False):
+        self.confirm_faults = confirm_faults
+        self.reset()
+
+    def reset(self):
+        self.flags = 0
+        self.raised = 0
+        self.irq_status = 0
+
+    def verdict(self, result):
+        """Take a frame's verdict and return the fault outputs that it leaves."""
+        raised = result.flags
+        if self.confirm_faults:
+            self.flags = raised & self.raised
+        else:
+            self.flags = raised
+        self.raised = raised
+
+        # Set the interrupt bits from the raised flags, never the confirmed ones
+        self.irq_status |= 0x01
+        if raised:
+            self.irq_status |= 0x02
+        if result.outliers > LOG_ENTRIES:
+            self.irq_status |= 0x10
+        return self.flags
+
+    def abort(self):
+        """An aborted frame gives no verdict, so the outputs and the last raised flags stay."""
+        return self.flags
+
+
 # Vehicle samples
 
 def sample_check_byte(word):

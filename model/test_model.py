@@ -276,6 +276,116 @@ def test_log_entries_and_overflow():
     assert words[27] == result.log_count and words[-1] == result.log[-1]
 
 
+# Fault outputs
+
+def verdict_of(frame, config=None):
+    return model.evaluate(frame["best_sad"], frame["second_sad"], frame["best_dx"], frame["best_dy"],
+                          frame["ex"], frame["ey"], config or model.Config())
+
+
+def healthy_verdict(config=None):
+    return verdict_of(blank_frame(), config)
+
+
+def frozen_verdict():
+    frame = blank_frame()
+    frame["best_sad"][:, :] = 0
+    return verdict_of(frame)
+
+
+def misaligned_verdict():
+    frame = blank_frame()
+    frame["best_dx"][:, :] = 3
+    return verdict_of(frame)
+
+
+def test_fault_outputs_released_function():
+    assert (healthy_verdict().flags, frozen_verdict().flags, misaligned_verdict().flags) == (0, 1, 2)
+
+    outputs = model.FaultOutputs()
+    assert outputs.verdict(frozen_verdict()) == 1
+    assert outputs.irq_status == 0x03
+    assert outputs.verdict(healthy_verdict()) == 0
+    assert outputs.verdict(misaligned_verdict()) == 2
+    assert outputs.irq_status == 0x13
+
+
+def test_confirmed_single_raise():
+    outputs = model.FaultOutputs(confirm_faults=True)
+    assert outputs.verdict(healthy_verdict()) == 0
+    assert outputs.irq_status == 0x01
+
+    # Expect the interrupt and the verdict registers to show the raise at once
+    result = frozen_verdict()
+    assert outputs.verdict(result) == 0
+    assert outputs.irq_status == 0x03
+    assert result.verdict_a == 0x0FFF0FFF
+
+    assert outputs.verdict(healthy_verdict()) == 0
+
+
+def test_confirmed_two_in_a_row():
+    outputs = model.FaultOutputs(confirm_faults=True)
+    outputs.verdict(healthy_verdict())
+    assert outputs.verdict(frozen_verdict()) == 0
+    assert outputs.verdict(frozen_verdict()) == 1
+    assert outputs.verdict(frozen_verdict()) == 1
+    assert outputs.verdict(healthy_verdict()) == 0
+
+    # Confirm each flag on its own bit
+    assert outputs.verdict(frozen_verdict()) == 0
+    assert outputs.verdict(misaligned_verdict()) == 0
+    assert outputs.verdict(misaligned_verdict()) == 2
+
+
+def test_confirmed_raise_clear_raise():
+    outputs = model.FaultOutputs(confirm_faults=True)
+    assert outputs.verdict(frozen_verdict()) == 0
+    assert outputs.verdict(healthy_verdict()) == 0
+    assert outputs.verdict(frozen_verdict()) == 0
+    assert outputs.verdict(frozen_verdict()) == 1
+
+
+def test_confirmed_across_aborted_frame():
+    outputs = model.FaultOutputs(confirm_faults=True)
+    assert outputs.verdict(frozen_verdict()) == 0
+    assert outputs.abort() == 0
+    assert outputs.verdict(frozen_verdict()) == 1
+
+    # Expect an abort to keep a confirmed flag, and the next healthy verdict to clear it
+    assert outputs.abort() == 1
+    assert outputs.verdict(healthy_verdict()) == 0
+    assert outputs.abort() == 0
+    assert outputs.verdict(frozen_verdict()) == 0
+
+
+def test_confirmed_after_core_reset():
+    outputs = model.FaultOutputs(confirm_faults=True)
+    outputs.verdict(frozen_verdict())
+    assert outputs.verdict(frozen_verdict()) == 1
+
+    # Expect the first verdict after a reset to set no flag
+    outputs.reset()
+    assert (outputs.flags, outputs.irq_status) == (0, 0)
+    assert outputs.verdict(frozen_verdict()) == 0
+    assert outputs.irq_status == 0x03
+    assert outputs.verdict(frozen_verdict()) == 1
+
+
+def test_confirmed_zero_region_count():
+    config = model.Config()
+    config.write(0x044, 0x220688)
+    assert config.regions_frozen == 0
+
+    # Expect a raise at every verdict and the flag from the second verdict on
+    outputs = model.FaultOutputs(confirm_faults=True)
+    assert [healthy_verdict(config).flags for _ in range(3)] == [1, 1, 1]
+    assert [outputs.verdict(healthy_verdict(config)) for _ in range(3)] == [0, 1, 1]
+    outputs.reset()
+    assert outputs.verdict(healthy_verdict(config)) == 0
+    assert outputs.irq_status == 0x03
+
+
 # Vehicle samples and registers
 
 def test_sample_checks():
@@ -343,11 +453,18 @@ def inject(fault):
             frozen = (best_dx == 0) & (best_dy == 0) & (best_sad <= config.frozen_sad)
             return np.where(frozen, model.FROZEN, classes)
         model.classify = frozen_first
+    elif fault == "single-verdict":
+        original = model.FaultOutputs.verdict
+
+        def unconfirmed(self, result):
+            self.raised = result.flags
+            return original(self, result)
+        model.FaultOutputs.verdict = unconfirmed
     else:
         raise SystemExit(f"unknown fault {fault}")
 
 
-FAULTS = ("tie-order", "edge-mask", "rounding", "yaw-truncation", "class-order")
+FAULTS = ("tie-order", "edge-mask", "rounding", "yaw-truncation", "class-order", "single-verdict")
 
 if os.environ.get("OFM_INJECT"):
     inject(os.environ["OFM_INJECT"])

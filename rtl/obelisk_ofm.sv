@@ -564,6 +564,26 @@ module obelisk_ofm #(
   );
 
   // Fault and status port registers
+`ifdef OFM_CONFIRM_FAULTS
+  // Confirmed fault flags (build option OFM_CONFIRM_FAULTS, the metal revision of the ECO revision):
+  // a flag is set at a verdict that raises it when the verdict before, the last one since the core
+  // reset, raised it too, and cleared at a verdict that does not raise it. An aborted frame gives no
+  // verdict, so it neither confirms nor clears.
+  logic [2:0] fault_raised_q;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n)
+      fault_raised_q <= 3'b000;
+    else if (verdict)
+      fault_raised_q <= fault;
+  end
+
+  wire [2:0] fault_next = fault & fault_raised_q;
+`else
+  // Without the option each flag follows the verdict that raises it
+  wire [2:0] fault_next = fault;
+`endif
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fault_q <= 3'b000;
@@ -572,7 +592,7 @@ module obelisk_ofm #(
       irq_q <= 1'b0;
     end else begin
       if (verdict)
-        fault_q <= fault;
+        fault_q <= fault_next;
       verdict_valid_q <= verdict;
       stream_error_q <= stream_status != 2'b00;
       irq_q <= |(irq_status & irq_enable);
