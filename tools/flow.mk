@@ -336,3 +336,103 @@ GATING_RUN_eco = $(GATING_RUN)
 
 # Hand-off views of every revision
 include tools/views.mk
+
+# Metal revision of the ECO revision
+# The RTL with the option OFM_CONFIRM_FAULTS on is synthesized apart. Its changed registers' cones are mapped
+# onto the spare cells of the ECO revision's routed layout, the patched nets alone are routed below Metal4
+# in a scratch layout, and their wiring is spliced into the ECO revision's (eco/m1).
+SYNTH_M1_DIR := $(BUILD)/synth_m1
+SYNTH_M1_NETLIST := $(SYNTH_M1_DIR)/$(DESIGN).v
+SYNTH_M1_DEFINES := OFM_CONFIRM_FAULTS
+SYNTH_M1_INPUTS = design_m1.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+
+$(SYNTH_M1_DIR)/inputs.sha256: FORCE
+	@$(call content_stamp,sha256sum $(SYNTH_M1_INPUTS) && echo $(SYNTH_M1_DEFINES) && $(SYNTH_EXE) --version)
+
+$(SYNTH_M1_NETLIST): $(SYNTH_M1_DIR)/inputs.sha256
+	rm -rf $@ $(SYNTH_M1_DIR)/stages
+	SYNTH_DEFINES="$(SYNTH_M1_DEFINES)" $(SYNTH_EXE) tools/synth.tcl $(SYNTH_M1_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_M1_DIR)/synth.log
+	test -s $@
+	! grep '\[SDC-002\]' $(SYNTH_M1_DIR)/synth.log
+
+.PHONY: synth-m1
+synth-m1: $(SYNTH_M1_NETLIST)
+
+M1_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco_m1
+M1_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco_m1
+M1_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco_m1
+M1_INPUTS = eco/m1/patch.tcl eco/m1/route.tcl eco/m1/finish.tcl scripts/m1_plan.py scripts/m1_scratch.py \
+  scripts/m1_splice.py constraints/eco/func.sdc
+M1_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco_m1
+M1_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(FLOW_WORK)/m1_inputs.sha256: $(ECO_RESULTS)/6_final.def $(SYNTH_NETLIST) $(SYNTH_M1_NETLIST) FORCE
+	@$(call content_stamp,sha256sum $(M1_INPUTS) $(SYNTH_NETLIST) $(SYNTH_M1_NETLIST) $(ECO_RESULTS)/6_final.def && $(PNR_EXE) --version)
+
+# Plan, patch, scratch route, splice and final layout, each stage writing its own files
+$(M1_RESULTS)/6_1_fill.odb: $(FLOW_WORK)/m1_inputs.sha256
+	rm -rf $(M1_RESULTS) $(M1_LOGS) $(M1_REPORTS) $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)/eco_m1
+	mkdir -p $(M1_RESULTS) $(M1_LOGS) $(M1_REPORTS)
+	python3 scripts/m1_plan.py --liberty $(M1_LIBERTY) --released $(SYNTH_NETLIST) --changed $(SYNTH_M1_NETLIST) \
+	  --layout $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def --out $(M1_RESULTS)/6_0_plan.tcl \
+	  > $(M1_LOGS)/6_0_plan.log || { cat $(M1_LOGS)/6_0_plan.log; exit 1; }
+	cat $(M1_LOGS)/6_0_plan.log
+	$(M1_MAKE) run RUN_SCRIPT=$(abspath eco/m1/patch.tcl) RUN_LOG_NAME_STEM=6_0_patch \
+	  M1_START_ODB=$(ECO_RESULTS)/6_final.odb M1_PLAN=$(M1_RESULTS)/6_0_plan.tcl
+	python3 scripts/m1_scratch.py --start $(ECO_RESULTS)/6_final.def --patched $(M1_RESULTS)/6_0_patch.def \
+	  --plan $(M1_RESULTS)/6_0_plan.tcl --scratch $(M1_RESULTS)/6_0_scratch.def --held $(M1_RESULTS)/6_0_held.txt \
+	  > $(M1_LOGS)/6_0_scratch.log || { cat $(M1_LOGS)/6_0_scratch.log; exit 1; }
+	cat $(M1_LOGS)/6_0_scratch.log
+	$(M1_MAKE) run RUN_SCRIPT=$(abspath eco/m1/route.tcl) RUN_LOG_NAME_STEM=6_0_route \
+	  M1_SCRATCH_DEF=$(M1_RESULTS)/6_0_scratch.def M1_ROUTED_DEF=$(M1_RESULTS)/6_0_routed.def
+	python3 scripts/m1_splice.py --patched $(M1_RESULTS)/6_0_patch.def --held $(M1_RESULTS)/6_0_held.txt \
+	  --routed $(M1_RESULTS)/6_0_routed.def --plan $(M1_RESULTS)/6_0_plan.tcl --out $(M1_RESULTS)/6_1_spliced.def \
+	  > $(M1_LOGS)/6_1_splice.log || { cat $(M1_LOGS)/6_1_splice.log; exit 1; }
+	cat $(M1_LOGS)/6_1_splice.log
+	$(M1_MAKE) run RUN_SCRIPT=$(abspath eco/m1/finish.tcl) RUN_LOG_NAME_STEM=6_1_finish \
+	  M1_SPLICED_DEF=$(M1_RESULTS)/6_1_spliced.def M1_SDC=$(abspath constraints/eco/func.sdc)
+	test -s $@
+
+$(M1_RESULTS)/6_final.gds $(M1_RESULTS)/6_final.def $(M1_RESULTS)/6_final.v $(M1_RESULTS)/6_final.odb &: $(M1_RESULTS)/6_1_fill.odb
+	cp $(M1_RESULTS)/6_1_fill.sdc $(M1_RESULTS)/6_final.sdc
+	$(M1_MAKE) do-6_report do-gds
+	test -s $(M1_RESULTS)/6_final.gds
+
+.PHONY: eco-m1
+eco-m1: $(M1_RESULTS)/6_final.gds
+
+$(BUILD)/signoff_inputs/eco_m1/power_sources.toml: $(M1_RESULTS)/6_final.def scripts/power_sources.py
+	mkdir -p $(@D)
+	python3 scripts/power_sources.py $< $@
+
+# The released function
+# Without build options the RTL must keep release 1.4's function (commit 88b71f7). That release's RTL is
+# synthesized again from the repository's history, and the netlist is proved equal to the present RTL. The
+# netlist with the option on must fail the same proof.
+RELEASE_14 := 88b71f7
+RELEASE_14_DIR := $(BUILD)/release_14
+
+$(RELEASE_14_DIR)/inputs.sha256: FORCE
+	@$(call content_stamp,git rev-parse $(RELEASE_14) && sha256sum $(DESIGN_JSON) $(RTL_FILES) tools/eqcheck.sh && $(SYNTH_EXE) --version && $(EQUIV_EXE) --version)
+
+$(RELEASE_14_DIR)/passed: $(RELEASE_14_DIR)/inputs.sha256 $(SYNTH_NETLIST) $(SYNTH_M1_NETLIST)
+	rm -rf $@ $(RELEASE_14_DIR)/source $(RELEASE_14_DIR)/synth
+	mkdir -p $(RELEASE_14_DIR)/source $(RELEASE_14_DIR)/synth
+	git archive $(RELEASE_14) design.json rtl constraints tools/synth.tcl | tar -x -C $(RELEASE_14_DIR)/source
+	cd $(RELEASE_14_DIR)/source && $(SYNTH_EXE) tools/synth.tcl ../synth \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > ../synth/synth.log 2>&1 \
+	  || { tail -5 ../synth/synth.log; exit 1; }
+	test -s $(RELEASE_14_DIR)/synth/$(DESIGN).v
+	EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(RELEASE_14_DIR)/eqcheck $(RELEASE_14_DIR)/synth/$(DESIGN).v \
+	  $(RELEASE_14_DIR)/synth/stages $(RTL_FILES)
+	! EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(RELEASE_14_DIR)/eqcheck_m1 $(SYNTH_M1_NETLIST) \
+	  $(SYNTH_M1_DIR)/stages $(RTL_FILES) > $(RELEASE_14_DIR)/eqcheck_m1.log 2>&1
+	grep 'eqcheck: FAILED with exit code 1 ' $(RELEASE_14_DIR)/eqcheck_m1.log
+	@echo "released-function: the netlist with OFM_CONFIRM_FAULTS on differs from the released function, as it must"
+	if cmp -s $(RELEASE_14_DIR)/synth/$(DESIGN).v $(SYNTH_NETLIST); then \
+	  echo "released-function: the present synthesis is identical to release $(RELEASE_14)'s"; \
+	else echo "released-function: the present synthesis differs in text from release $(RELEASE_14)'s"; fi
+	touch $@
+
+.PHONY: released-function
+released-function: $(RELEASE_14_DIR)/passed

@@ -34,7 +34,15 @@ set_keep_registers
 set_thread_count 4
 
 # Design and constraints
-read_slang -top obelisk_ofm {*}$sources
+# Build options: SYNTH_DEFINES names the RTL's options to switch on (OFM_CONFIRM_FAULTS for the metal
+# revision of the ECO revision); none gives the released function
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -D $define
+  }
+}
+read_slang -top obelisk_ofm {*}$defines {*}$sources
 # The constraints of the level: the base's unless SYNTH_SDC names a level's own
 set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
 read_sdc -read_dir /opt/signoff $sdc
