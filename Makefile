@@ -16,6 +16,7 @@ include tools/netlist_sim.mk
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
+.PHONY: signoff-run-m1 release-run-m1 record-m1 mask-xor
 .PHONY: all paths-135 early-135 clock-check-135 pin-plan-check pin-match-135 picture-135 signoff-run-135 release-run-135 record-135 fill-trial fill-trial-config antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
@@ -387,10 +388,11 @@ power-groups:
 	grep 'power_groups: FAIL base: the groups add up to' $(POWER_GROUPS_DIR)/faults/short.log
 	@echo "power-groups: every revision adds up to sign-off's total, the short copy fails"
 
-# The three whole sign-off runs side by side
-# Most of a run is the single-threaded part of the rule decks, so three runs take little longer than one.
+# The four whole sign-off runs side by side
+# Most of a run is the single-threaded part of the rule decks, so four runs take little longer than one.
 signoff-runs:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-run signoff-run-eco signoff-run-135 SIGNOFF_CORES=5
+	$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-run signoff-run-eco signoff-run-135 signoff-run-m1 \
+	  SIGNOFF_CORES=3
 
 # Release runs of both revisions, after make signoff, with nothing open
 release-run:
@@ -400,7 +402,8 @@ release-run-eco:
 	signoff run $(SIGNOFF_ECO_CONFIG) --release -j $(SIGNOFF_CORES)
 
 release:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target release-run release-run-eco release-run-135 SIGNOFF_CORES=5
+	$(MAKE) --no-print-directory -j 4 --output-sync=target release-run release-run-eco release-run-135 release-run-m1 \
+	  SIGNOFF_CORES=3
 
 # Record the ECO's figures in runs/signoff.csv
 # Sign-off records only in a run of its own. Run this before the release runs, which compare with it.
@@ -408,13 +411,15 @@ record-eco:
 	signoff run $(SIGNOFF_ECO_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/record_eco
 
 # Every result from the committed files
-# The layouts of both revisions and of the 135 MHz level, the views and the feed points are built first. The
+# The layouts of both revisions, of the 135 MHz level and of the metal revision, the proof of the released
+# function, the views and the feed points are built first. The
 # three whole sign-off runs go next, since the view timing check reads their figures, and the own checks last. Each part runs even where the
 # other fails, and the target fails if either does.
 signoff:
-	$(MAKE) synth place early equivalence final eco synth-135 place-135 early-135 equivalence-135 final-135 views \
+	$(MAKE) synth place early equivalence final eco synth-135 place-135 early-135 equivalence-135 final-135 \
+	  synth-m1 eco-m1 released-function views \
 	  $(BUILD)/signoff_inputs/power_sources.toml $(BUILD)/signoff_inputs/eco/power_sources.toml \
-	  $(BUILD)/signoff_inputs/l135/power_sources.toml
+	  $(BUILD)/signoff_inputs/l135/power_sources.toml $(BUILD)/signoff_inputs/eco_m1/power_sources.toml
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -567,3 +572,33 @@ release-run-135:
 
 record-135:
 	signoff run $(SIGNOFF_135_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/record_135
+
+# Metal revision of the ECO revision
+SIGNOFF_M1_CONFIG ?= signoff/obelisk_ofm_eco_m1.toml
+
+signoff-run-m1: $(M1_RESULTS)/6_final.gds $(SYNTH_M1_NETLIST) $(BUILD)/signoff_inputs/eco_m1/power_sources.toml
+	signoff run $(SIGNOFF_M1_CONFIG) -j $(SIGNOFF_CORES)
+
+release-run-m1:
+	signoff run $(SIGNOFF_M1_CONFIG) --release -j $(SIGNOFF_CORES)
+
+record-m1:
+	signoff run $(SIGNOFF_M1_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/record_m1
+
+# Changed masks
+# The metal revision's GDS is compared with the ECO revision's layer by layer, cell by cell. The list of masks
+# with the shapes removed and added on each goes to the hand-off, and any change outside Metal1 to Metal3 and
+# their vias fails, as a copy with one Activ shape moved must.
+MASK_XOR_DIR := $(BUILD)/mask_xor
+MASK_XOR_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_XOR_RUN = $(PYTHON_EXE) scripts/mask_xor.py --start $(ECO_RESULTS)/6_final.gds --layers $(MASK_XOR_LAYERS) \
+  --allowed Metal1,Via1,Metal2,Via2,Metal3
+
+mask-xor: $(M1_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds scripts/mask_xor.py
+	mkdir -p $(MASK_XOR_DIR)
+	$(MASK_XOR_RUN) --final $(M1_RESULTS)/6_final.gds --report $(MASK_XOR_DIR)/masks.csv
+	$(MASK_XOR_RUN) --final $(M1_RESULTS)/6_final.gds --report $(MASK_XOR_DIR)/moved.csv \
+	  --move Activ,$(MASK_XOR_DIR)/moved.gds
+	! $(MASK_XOR_RUN) --final $(MASK_XOR_DIR)/moved.gds --report $(MASK_XOR_DIR)/moved.csv > $(MASK_XOR_DIR)/moved.log 2>&1
+	grep 'mask_xor: FAIL changed outside .*Activ.drawing' $(MASK_XOR_DIR)/moved.log
+	@echo "mask-xor: the copy with one Activ shape moved fails"
