@@ -321,6 +321,25 @@ def main():
                   (gate, "A1", raised), (gate, "A2", enable_low), (gate, "B1", old_next), (gate, "Y", flag_low),
                   (inverter, "A", flag_low), (inverter, "Y", flag_next), (name, "D", flag_next)]
         print(f"m1_plan: {new} -> {flop}; {name} next state by {mux}, {gate}, {inverter} and {enable_inverter}")
+    # Stitch the new flops into the port registers' scan chain
+    # They go behind the last changed register, ahead of the flop that its output shifts into, on that
+    # register's scan enable. The chain grows by one flop for each, in the order of the bits.
+    last = bits[-1][0]
+    last_q = layout.instances[last][1]["Q"]
+    successors = [(name, pins) for name, (master, pins) in layout.instances.items() if pins.get("SCD") == last_q]
+    if len(successors) != 1:
+        sys.exit(f"m1_plan: FAIL {last} shifts into {len(successors)} flops, not one")
+    successor = successors[0][0]
+    scan_enable = layout.instances[last][1]["SCE"]
+    held_nets.update({last_q, scan_enable})
+    previous = last_q
+    flops = [edit[0] for edit in edits if edit[1] == "Q" and edit[0].startswith("spare_flop")]
+    for flop in flops:
+        edits += [(flop, "SCD", previous), (flop, "SCE", scan_enable)]
+        previous = [net for instance, pin, net in edits if instance == flop and pin == "Q"][0]
+    edits.append((successor, "SCD", previous))
+    print(f"m1_plan: {' '.join(flops)} stitched between {last} and {successor} on scan enable {scan_enable}")
+
     for instance, pin, net in edits:
         old = layout.instances[instance][1].get(pin)
         if old and old.endswith("_low") and instance.startswith("spare_"):

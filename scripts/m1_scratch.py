@@ -137,6 +137,9 @@ def cut_stub(statements, near):
         edge_layers = [n[0] for n in statement_edges(statements[index])[0][0]]
         if max(edge_layers) >= HELD_LAYER:
             break
+        # Keep the wire under a held via, which alone would leave the via's enclosure below the minimum area
+        if any(max(n[0] for n in edge) >= HELD_LAYER for i, edge in edges if i != index and other in edge):
+            break
         removed.add(index)
         node = other
     # Drop the patches that no kept wire touches
