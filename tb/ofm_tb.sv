@@ -373,6 +373,8 @@ module ofm_tb;
   // Verdict monitor
 
   logic [2:0] verdict_flags [$];
+  int         verdict_resets [$];
+  int         core_resets = 0;
   int         verdicts_seen = 0;
   int         verdicts_checked = 0;
   event       verdict_seen;
@@ -384,12 +386,17 @@ module ofm_tb;
     return {flt_untextured, flt_misaligned, flt_frozen};
   endfunction
 
+  // Count core resets, so that each verdict knows whether one came after the verdict before
+  always @(negedge rst_core_n)
+    core_resets++;
+
   always @(posedge clk_core) begin
     if (monitors_on && core_high > 1) begin
       if (sts_verdict_valid === 1'b1) begin
         if (pulse_before === 1'b1)
           fail("sts_verdict_valid high for more than one cycle");
         verdict_flags.push_back(flags_now());
+        verdict_resets.push_back(core_resets);
         verdicts_seen++;
         -> verdict_seen;
         note($sformatf("verdict %0d: frozen %b misaligned %b untextured %b", verdicts_seen, flt_frozen,
@@ -524,15 +531,36 @@ module ofm_tb;
     return expect_value[f][line];
   endfunction
 
+  // Fault flags expected on flt_* and in STATUS bits 2:0 since the last verdict, the flags that the last verdict
+  // raised and the core resets counted at that verdict
+  logic [2:0] flags_expected = 3'b000;
+  logic [2:0] raised_last = 3'b000;
+  int         raised_resets = 0;
+
+  // Expect the fault flags of a verdict that raises raw. With OFM_CONFIRM_FAULTS a flag is set only when the
+  // verdict before, the last one since the core reset, raised it too. An aborted frame gives no verdict, so it
+  // changes nothing here.
+  task automatic confirm_flags(logic [2:0] raw, int resets);
+    logic [2:0] previous;
+    previous = resets == raised_resets ? raised_last : 3'b000;
+`ifdef OFM_CONFIRM_FAULTS
+    flags_expected = raw & previous;
+`else
+    flags_expected = raw;
+`endif
+    raised_last = raw;
+    raised_resets = resets;
+  endtask
+
   // Compare the verdict registers and the readable log half with expect_F
-  task automatic check_verdict_registers(int f, int number, string what);
+  task automatic check_verdict_registers(int f, int number, logic [2:0] flags, string what);
     logic [31:0] frame_before;
     logic [31:0] frame_after;
     logic [31:0] low;
     logic [31:0] high;
     int          stored;
 
-    check_reg(ADDR_STATUS, expected(f, 0), 32'h7, {what, " STATUS"});
+    check_reg(ADDR_STATUS, {29'h0, flags}, 32'h7, {what, " STATUS"});
     check_reg(ADDR_REGION_VERDICT_A, expected(f, 1), 32'hFFFF_FFFF, {what, " REGION_VERDICT_A"});
     check_reg(ADDR_REGION_VERDICT_B, expected(f, 2), 32'hFFFF_FFFF, {what, " REGION_VERDICT_B"});
     for (int r = 0; r < 12; r++) begin
@@ -561,11 +589,13 @@ module ofm_tb;
       fail($sformatf("%s LOG_FRAME changed during the log walk (%h to %h)", what, frame_before, frame_after));
   endtask
 
-  task automatic check_verdict(int index, logic [2:0] flags);
+  task automatic check_verdict(int index, logic [2:0] flags, int resets);
     int          f;
     int          number;
     bit          clear_irq;
     logic [31:0] data;
+    logic [31:0] votes_a;
+    logic [31:0] votes_b;
     logic [31:0] irq;
     logic [31:0] enable;
     string       what;
@@ -587,12 +617,20 @@ module ofm_tb;
       vm_unlock();
     end
 
-    // A frame with no expectation gets only the frame checks
+    // A frame with no expectation gets only the frame checks, and the flags of its region votes
     if (f < 0) begin
       u_axi.lock();
       check_reg(ADDR_LOG_FRAME, {15'h0, 1'b1, 16'(number)}, 32'hFFFF_FFFF, {what, " LOG_FRAME"});
       check_reg(ADDR_FRAME_COUNT, verdicts_since_reset, 32'h0000_FFFF, {what, " FRAME_COUNT"});
       check_reg(ADDR_STATUS, {29'h0, flags}, 32'h7, {what, " STATUS"});
+
+      // Take the raised flags from the region votes read back
+      reg_read(ADDR_REGION_VERDICT_A, votes_a);
+      reg_read(ADDR_REGION_VERDICT_B, votes_b);
+      confirm_flags(flags_from_regions(votes_a, votes_b, shadow[ADDR_VOTE_THRESHOLDS]), resets);
+      if (flags !== flags_expected)
+        fail($sformatf("%s: flt_* (untextured, misaligned, frozen) %b, expected %b from the region votes", what,
+                       flags, flags_expected));
       reg_read(ADDR_BLOCK_CYCLES, data);
       if (data[15:0] < 256 || data[15:0] > 280)
         fail($sformatf("%s: BLOCK_CYCLES[15:0] is %0d, outside 256..280", what, data[15:0]));
@@ -603,11 +641,13 @@ module ofm_tb;
       return;
     end
 
-    if (flags !== expected(f, 0)[2:0])
-      fail($sformatf("%s: flt_* (untextured, misaligned, frozen) %b, expected %b", what, flags, expected(f, 0)[2:0]));
+    confirm_flags(expected(f, 0)[2:0], resets);
+    if (flags !== flags_expected)
+      fail($sformatf("%s: flt_* (untextured, misaligned, frozen) %b, expected %b (raised %b)", what, flags,
+                     flags_expected, expected(f, 0)[2:0]));
 
     u_axi.lock();
-    check_verdict_registers(f, number, what);
+    check_verdict_registers(f, number, flags_expected, what);
     check_reg(ADDR_FRAME_COUNT, verdicts_since_reset, 32'h0000_FFFF, {what, " FRAME_COUNT"});
     reg_read(ADDR_BLOCK_CYCLES, data);
     if (data[15:0] < 256 || data[15:0] > 280)
@@ -640,7 +680,7 @@ module ofm_tb;
       while (verdicts_seen <= index)
         @(verdict_seen);
       index++;
-      check_verdict(index, verdict_flags.pop_front());
+      check_verdict(index, verdict_flags.pop_front(), verdict_resets.pop_front());
       verdicts_checked = index;
       -> verdict_checked;
     end
@@ -1587,7 +1627,7 @@ module ofm_tb;
     reset_point(1'b0, 1'b1, 0, now_ps() + 1000 + random_range(0, 20000), RESTART_BOTH, 1'b1,
                 "video reset after a verdict");
     u_axi.lock();
-    check_verdict_registers(0, verdict_number, "after the aborted frame");
+    check_verdict_registers(0, verdict_number, flags_expected, "after the aborted frame");
     u_axi.unlock();
 
     // The next frame starts at block row 0 with the next frame number
@@ -2123,6 +2163,97 @@ module ofm_tb;
     end
   endtask
 
+  // Set the region counts of VOTE_THRESHOLDS for the next frame, 0 for a flag to raise and 15 for one not to
+  // raise, and make frame 0's flags again with them
+  task automatic set_raised(logic [2:0] raise);
+    logic [31:0] thresholds;
+    thresholds = shadow[ADDR_VOTE_THRESHOLDS];
+    thresholds[15:12] = raise[0] ? 4'd0 : 4'd15;
+    thresholds[23:20] = raise[1] ? 4'd0 : 4'd15;
+    thresholds[19:16] = raise[2] ? 4'd0 : 4'd15;
+    u_axi.lock();
+    reg_write(ADDR_VOTE_THRESHOLDS, thresholds);
+    u_axi.unlock();
+    expect_value[0][0] = {61'd0, flags_from_regions(expect_value[0][1][31:0], expect_value[0][2][31:0], thresholds)};
+  endtask
+
+  // Compare the fault outputs after a verdict with the flags that the sequence gives, confirmed or raw
+  task automatic check_sequence_flags(logic [2:0] confirmed, logic [2:0] raw, string what);
+    logic [2:0] flags;
+`ifdef OFM_CONFIRM_FAULTS
+    flags = confirmed;
+`else
+    flags = raw;
+`endif
+    if (flags_now() !== flags)
+      fail($sformatf("%s: flt_* (untextured, misaligned, frozen) %b, expected %b", what, flags_now(), flags));
+    else
+      note($sformatf("%s: flt_* %b", what, flags));
+  endtask
+
+  // Confirmed fault flags over five verdicts of the frozen frame, with an abort before the fourth and a core
+  // reset before the fifth. Each flag is raised by a region count of 0 or kept low by one of 15.
+  task automatic test_confirm();
+    int frames [$];
+    load("frozen");
+    bring_up();
+    if (flags_from_regions(expect_value[0][1][31:0], expect_value[0][2][31:0], shadow[ADDR_VOTE_THRESHOLDS])
+        !== expect_value[0][0][2:0])
+      fail("the flags of the frozen frame's region votes differ from its expectation");
+    frames = {0};
+
+    // Raise frozen and misaligned once
+    set_raised(3'b011);
+    expect_frame(0, 0);
+    play(frames);
+    wait_verdicts(1);
+    check_sequence_flags(3'b000, 3'b011, "verdict 1, frozen and misaligned raised once");
+
+    // Raise frozen twice in a row, clear misaligned, raise untextured once
+    set_raised(3'b101);
+    expect_frame(0, 1);
+    play(frames);
+    wait_verdicts(2);
+    check_sequence_flags(3'b001, 3'b101, "verdict 2, frozen raised twice in a row");
+
+    // Clear frozen, raise misaligned after a clear and untextured twice
+    set_raised(3'b110);
+    expect_frame(0, 2);
+    play(frames);
+    wait_verdicts(3);
+    check_sequence_flags(3'b100, 3'b110, "verdict 3, misaligned raised, cleared and raised");
+
+    // Abort the next frame with a video reset once it has taken its registers, and restart it
+    play(frames);
+    wait_progress(3, 1, 0);
+    set_raised(3'b011);
+    u_axi.lock();
+    read_kept();
+    u_axi.unlock();
+    frame_number = 3;
+    restart_frames = {0};
+    reset_point(1'b0, 1'b1, 0, now_ps() + 1000 + random_range(0, 20000), RESTART_BOTH, 1'b1,
+                "video reset");
+    u_axi.lock();
+    check_verdict_registers(0, 2, flags_expected, "after the aborted frame 3");
+    u_axi.unlock();
+    check_sequence_flags(3'b100, 3'b110, "after the aborted frame 3");
+
+    // Raise misaligned again across the aborted frame, frozen after a clear, untextured no more
+    expect_frame(0, frame_number);
+    wait_verdicts(4);
+    check_sequence_flags(3'b010, 3'b011, "verdict 4, misaligned raised on both sides of an aborted frame");
+
+    // Raise every flag after a core reset
+    reset_point(1'b1, 1'b0, 0, now_ps() + 1000 + random_range(0, 20000), RESTART_NONE, 1'b0,
+                "core reset");
+    set_raised(3'b111);
+    expect_frame(0, 0);
+    play(frames);
+    wait_verdicts(5);
+    check_sequence_flags(3'b000, 3'b111, "verdict 5, the first after a core reset");
+  endtask
+
   // ------------------------------------------------------------------
   // Run selection
 
@@ -2144,6 +2275,9 @@ module ofm_tb;
     video_start_ps = 1000 + random_range(0, 13000);
     note($sformatf("run %s, seed %0d, clk_core %0d ps, clk_video %0d ps", test_name, seed, 2 * core_half_ps,
                    2 * video_half_ps));
+`ifdef OFM_CONFIRM_FAULTS
+    note("fault flags confirmed over two verdicts (OFM_CONFIRM_FAULTS)");
+`endif
 
     case (test_name)
       "workload":     begin watchdog_ns = 14.0e6; test_workload();                  end
@@ -2160,6 +2294,7 @@ module ofm_tb;
       "streams":      begin watchdog_ns = 18.0e6; test_streams();                   end
       "stale":        begin watchdog_ns = 45.0e6; test_stale();                     end
       "classes":      begin watchdog_ns = 14.0e6; test_classes();                   end
+      "confirm":      begin watchdog_ns = 56.0e6; test_confirm();                   end
       "all_frames": begin
         if (!$value$plusargs("case=%s", name))
           name = "back_to_back";

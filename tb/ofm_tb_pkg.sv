@@ -305,6 +305,17 @@ package ofm_tb_pkg;
     return yaw;
   endfunction
 
+  // Fault flags {untextured, misaligned, frozen} raised by the region votes of REGION_VERDICT_A and _B under the
+  // region counts of VOTE_THRESHOLDS
+  function automatic logic [2:0] flags_from_regions(logic [31:0] votes_a, logic [31:0] votes_b,
+                                                    logic [31:0] thresholds);
+    logic [2:0] flags;
+    flags[0] = $countones(votes_a[27:16]) >= int'(thresholds[15:12]);
+    flags[1] = $countones(votes_b[27:16]) >= int'(thresholds[23:20]);
+    flags[2] = $countones(votes_b[11:0]) >= int'(thresholds[19:16]);
+    return flags;
+  endfunction
+
   // Vehicle sample with its check byte
   function automatic logic [63:0] make_sample(logic [15:0] speed, logic [15:0] yaw, logic [15:0] sequence_number,
                                                logic [7:0] flags = 8'h03);
