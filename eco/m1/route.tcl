@@ -57,6 +57,38 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_route_congestion.rp
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal3 \
   -output_drc $::env(REPORTS_DIR)/6_0_route_drc.rpt -verbose 1
 
+# Check what the router left
+# The scratch layout leaves the extended nets' other pins off the nets, so the held wiring that lands on
+# them counts as shorts and small shapes there. Any violation on another net, or on no extended net, fails.
+set held_names {}
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] > 0 && [string match m1_hold_* [[lindex [$net getBTerms] 0] getName]]} {
+    lappend held_names [$net getName]
+  }
+}
+set report [open $::env(REPORTS_DIR)/6_0_route_drc.rpt]
+set violations 0
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  incr violations
+  set on_held 0
+  foreach source [split [string trim $sources]] {
+    if {[regexp {^net:(.*)$} $source -> name]} {
+      if {[lsearch -exact $held_names $name] < 0} {
+        error "m1: router violation on net $name, which is not held: $line"
+      }
+      set on_held 1
+    }
+  }
+  if {!$on_held} {
+    error "m1: router violation on no extended net: $line"
+  }
+}
+close $report
+puts "m1: $violations router violations, all on held wiring of the [llength $held_names] extended nets at their own pins"
+
 # Drop the held wiring, which the splice takes from the patched layout, and save the new wires
 foreach net [$block getNets] {
   if {[$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
