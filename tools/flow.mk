@@ -370,6 +370,7 @@ $(FLOW_WORK)/m1_inputs.sha256: $(ECO_RESULTS)/6_final.def $(SYNTH_NETLIST) $(SYN
 	@$(call content_stamp,sha256sum $(M1_INPUTS) $(SYNTH_NETLIST) $(SYNTH_M1_NETLIST) $(ECO_RESULTS)/6_final.def && $(PNR_EXE) --version)
 
 # Plan, patch, scratch route, splice and final layout, each stage writing its own files
+# The flow's run target does not pass on a script's exit code, so each step checks its log line and its file.
 $(M1_RESULTS)/6_1_fill.odb: $(FLOW_WORK)/m1_inputs.sha256
 	rm -rf $(M1_RESULTS) $(M1_LOGS) $(M1_REPORTS) $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)/eco_m1
 	mkdir -p $(M1_RESULTS) $(M1_LOGS) $(M1_REPORTS)
@@ -379,18 +380,21 @@ $(M1_RESULTS)/6_1_fill.odb: $(FLOW_WORK)/m1_inputs.sha256
 	cat $(M1_LOGS)/6_0_plan.log
 	$(M1_MAKE) run RUN_SCRIPT=$(abspath eco/m1/patch.tcl) RUN_LOG_NAME_STEM=6_0_patch \
 	  M1_START_ODB=$(ECO_RESULTS)/6_final.odb M1_PLAN=$(M1_RESULTS)/6_0_plan.tcl
+	grep -q '^m1: .* pins rewired' $(M1_LOGS)/6_0_patch.log && test -s $(M1_RESULTS)/6_0_patch.def
 	python3 scripts/m1_scratch.py --start $(ECO_RESULTS)/6_final.def --patched $(M1_RESULTS)/6_0_patch.def \
 	  --plan $(M1_RESULTS)/6_0_plan.tcl --scratch $(M1_RESULTS)/6_0_scratch.def --held $(M1_RESULTS)/6_0_held.txt \
 	  > $(M1_LOGS)/6_0_scratch.log || { cat $(M1_LOGS)/6_0_scratch.log; exit 1; }
 	cat $(M1_LOGS)/6_0_scratch.log
 	$(M1_MAKE) run RUN_SCRIPT=$(abspath eco/m1/route.tcl) RUN_LOG_NAME_STEM=6_0_route \
 	  M1_SCRATCH_DEF=$(M1_RESULTS)/6_0_scratch.def M1_ROUTED_DEF=$(M1_RESULTS)/6_0_routed.def
+	grep -q '^m1: .* router violations, all on held wiring' $(M1_LOGS)/6_0_route.log && test -s $(M1_RESULTS)/6_0_routed.def
 	python3 scripts/m1_splice.py --patched $(M1_RESULTS)/6_0_patch.def --held $(M1_RESULTS)/6_0_held.txt \
 	  --routed $(M1_RESULTS)/6_0_routed.def --plan $(M1_RESULTS)/6_0_plan.tcl --out $(M1_RESULTS)/6_1_spliced.def \
 	  > $(M1_LOGS)/6_1_splice.log || { cat $(M1_LOGS)/6_1_splice.log; exit 1; }
 	cat $(M1_LOGS)/6_1_splice.log
 	$(M1_MAKE) run RUN_SCRIPT=$(abspath eco/m1/finish.tcl) RUN_LOG_NAME_STEM=6_1_finish \
 	  M1_SPLICED_DEF=$(M1_RESULTS)/6_1_spliced.def M1_SDC=$(abspath constraints/eco/func.sdc)
+	grep -q 'ANT-0002\] Found 0 net violations' $(M1_LOGS)/6_1_finish.log
 	test -s $@
 
 $(M1_RESULTS)/6_final.gds $(M1_RESULTS)/6_final.def $(M1_RESULTS)/6_final.v $(M1_RESULTS)/6_final.odb &: $(M1_RESULTS)/6_1_fill.odb
