@@ -366,6 +366,11 @@ M1_INPUTS = eco/m1/patch.tcl eco/m1/route.tcl eco/m1/finish.tcl scripts/m1_plan.
 M1_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco_m1
 M1_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# Clock gate timing of the metal revision, in its own flow variant
+GATING_RUN_m1 = $(M1_MAKE) run RUN_SCRIPT=$(abspath scripts/gating_timing.tcl) \
+  RUN_LOG_NAME_STEM=gating_$$(basename $$out .tsv) GATING_REVISION=$$revision GATING_STAGE=6_final \
+  GATING_MODE=$$mode GATING_CORNER=$$corner GATING_SDC=$$sdc GATING_SPEF=$$spef GATING_OUT=$$out
+
 $(FLOW_WORK)/m1_inputs.sha256: $(ECO_RESULTS)/6_final.def $(SYNTH_NETLIST) $(SYNTH_M1_NETLIST) FORCE
 	@$(call content_stamp,sha256sum $(M1_INPUTS) $(SYNTH_NETLIST) $(SYNTH_M1_NETLIST) $(ECO_RESULTS)/6_final.def && $(PNR_EXE) --version)
 

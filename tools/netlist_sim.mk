@@ -63,38 +63,42 @@ scan-shift-eco:
 x-check-eco:
 	@netlist=$(ECO_NETLIST); folder=$(NETLIST_SIM_DIR)/eco; $(X_CHECK_RUN)
 
-# Both checks on broken copies of the netlist
+# Both checks on broken copies of $$source, into $$faults
 # Each copy must fail its check with the message that names its fault.
+NETLIST_FAULTS := scan_skip scan_drop scan_enable scan_tied scan_clock reset_tied
+NETLIST_FAULTS_RUN = \
+  test -s $$source || { echo "netlist-faults: FAIL no netlist $$source"; exit 1; }; \
+  python3 scripts/netlist_faults.py $$source $$faults --models $(CELL_MODELS); \
+  missed=0; \
+  for fault in $(NETLIST_FAULTS); do \
+    netlist=$$faults/$$fault.v; folder=$$faults/$$fault; \
+    case $$fault in \
+      scan_skip) message='scan_chains: FAIL chain 3: fork after' ;; \
+      scan_drop) message='scan_chains: FAIL 1 scan flops on no chain' ;; \
+      scan_enable) message='scan_shift: chain 5 FAIL' ;; \
+      scan_tied) message='scan_chains: FAIL chain 6: dead end after scan_in\[6\]' ;; \
+      scan_clock) message='scan_chains: FAIL chain 7 is clocked by .*clk_core' ;; \
+      reset_tied) message='x_check: control flt_frozen +x +FAIL unknown' ;; \
+    esac; \
+    echo "netlist-faults: $$fault"; \
+    if [ $$fault = reset_tied ]; then \
+      ( $(X_CHECK_RUN) ) > $$folder.log 2>&1 && status=0 || status=1; \
+    else \
+      ( $(SCAN_SHIFT_RUN) ) > $$folder.log 2>&1 && status=0 || status=1; \
+    fi; \
+    if [ $$status = 0 ]; then \
+      echo "netlist-faults: $$fault MISSED, its check passed"; missed=1; \
+    elif grep -E "$$message" $$folder.log; then \
+      echo "netlist-faults: $$fault caught"; \
+    else \
+      tail -5 $$folder.log; \
+      echo "netlist-faults: $$fault MISSED, its check failed without the expected message"; missed=1; \
+    fi; \
+  done; \
+  test $$missed = 0
+
 netlist-faults:
-	@test -s $(FINAL_NETLIST) || { echo "netlist-faults: FAIL no netlist $(FINAL_NETLIST)"; exit 1; }
-	python3 scripts/netlist_faults.py $(FINAL_NETLIST) $(NETLIST_SIM_DIR)/faults --models $(CELL_MODELS)
-	@missed=0; \
-	for fault in scan_skip scan_drop scan_enable scan_tied scan_clock reset_tied; do \
-	  netlist=$(NETLIST_SIM_DIR)/faults/$$fault.v; folder=$(NETLIST_SIM_DIR)/faults/$$fault; \
-	  case $$fault in \
-	    scan_skip) message='scan_chains: FAIL chain 3: fork after' ;; \
-	    scan_drop) message='scan_chains: FAIL 1 scan flops on no chain' ;; \
-	    scan_enable) message='scan_shift: chain 5 FAIL' ;; \
-	    scan_tied) message='scan_chains: FAIL chain 6: dead end after scan_in\[6\]' ;; \
-	    scan_clock) message='scan_chains: FAIL chain 7 is clocked by .*clk_core' ;; \
-	    reset_tied) message='x_check: control flt_frozen +x +FAIL unknown' ;; \
-	  esac; \
-	  echo "netlist-faults: $$fault"; \
-	  if [ $$fault = reset_tied ]; then \
-	    ( $(X_CHECK_RUN) ) > $$folder.log 2>&1 && status=0 || status=1; \
-	  else \
-	    ( $(SCAN_SHIFT_RUN) ) > $$folder.log 2>&1 && status=0 || status=1; \
-	  fi; \
-	  if [ $$status = 0 ]; then \
-	    echo "netlist-faults: $$fault MISSED, its check passed"; missed=1; \
-	  elif grep -E "$$message" $$folder.log; then \
-	    echo "netlist-faults: $$fault caught"; \
-	  else \
-	    tail -5 $$folder.log; \
-	    echo "netlist-faults: $$fault MISSED, its check failed without the expected message"; missed=1; \
-	  fi; \
-	done; \
-	test $$missed = 0
+	@source=$(FINAL_NETLIST); faults=$(NETLIST_SIM_DIR)/faults; $(NETLIST_FAULTS_RUN)
 
 # The same two checks on the 135 MHz level's netlist
 L135_NETLIST ?= $(L135_RESULTS)/6_final.v
@@ -105,3 +109,17 @@ scan-shift-135:
 
 x-check-135:
 	@netlist=$(L135_NETLIST); folder=$(NETLIST_SIM_DIR)/l135; $(X_CHECK_RUN)
+
+# The same two checks on the metal revision's netlist
+M1_NETLIST ?= $(M1_RESULTS)/6_final.v
+
+.PHONY: scan-shift-m1 x-check-m1 netlist-faults-m1
+scan-shift-m1:
+	@netlist=$(M1_NETLIST); folder=$(NETLIST_SIM_DIR)/m1; $(SCAN_SHIFT_RUN)
+
+x-check-m1:
+	@netlist=$(M1_NETLIST); folder=$(NETLIST_SIM_DIR)/m1; $(X_CHECK_RUN)
+
+# Both checks on broken copies of the metal revision's netlist
+netlist-faults-m1:
+	@source=$(M1_NETLIST); faults=$(NETLIST_SIM_DIR)/m1/faults; $(NETLIST_FAULTS_RUN)

@@ -2,16 +2,19 @@
 
 # Revisions
 # Each revision's views come from its own final layout and constraints. The ECO revision's layout lands in
-# the flow's eco results folder and the 135 MHz level's (l135) in its own flow's folder; VIEW_RESULTS_eco,
+# the flow's eco results folder, the 135 MHz level's (l135) in its own flow's folder and the metal revision's
+# (m1) in the flow's eco_m1 folder. The metal revision keeps the ECO revision's constraints. VIEW_RESULTS_eco,
 # VIEW_CONSTRAINTS_eco and the like can name other folders.
 VIEWS_DIR := $(BUILD)/views
-VIEW_REVISIONS := base eco l135
+VIEW_REVISIONS := base eco l135 m1
 VIEW_RESULTS_base ?= $(FLOW_RESULTS)
 VIEW_RESULTS_eco ?= $(ECO_RESULTS)
 VIEW_RESULTS_l135 ?= $(L135_RESULTS)
+VIEW_RESULTS_m1 ?= $(M1_RESULTS)
 VIEW_CONSTRAINTS_base ?= constraints
 VIEW_CONSTRAINTS_eco ?= constraints/eco
 VIEW_CONSTRAINTS_l135 ?= constraints/l135
+VIEW_CONSTRAINTS_m1 ?= constraints/eco
 VIEW_MODES := func shift
 VIEW_THREADS ?= 4
 
@@ -64,6 +67,7 @@ compare_models = VIEW_ROLE=model VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(
 VIEW_SIGNOFF_base := $(BUILD)/signoff/$(DESIGN)
 VIEW_SIGNOFF_eco := $(BUILD)/signoff/$(DESIGN)_eco
 VIEW_SIGNOFF_l135 := $(BUILD)/signoff/$(DESIGN)_135
+VIEW_SIGNOFF_m1 := $(BUILD)/signoff/$(DESIGN)_eco_m1
 VIEW_TIMING_PORTS := *
 VIEW_TIMING_CORNERS := slow fast
 
@@ -91,6 +95,8 @@ write_sdc_view = VIEW_MODE=$(2) VIEW_REVISION=$(1) VIEW_CORNER=$(3) VIEW_LIBS="$
 # The layout session writes the abstract, with the antenna figures of each signal pin counted from the routed
 # database, both netlists and the parasitics. Each timing model and each constraint view is then written in a
 # session of its own, with one corner loaded.
+# The top Makefile evaluates these rules for every revision after tools/flow.mk is read whole, because the
+# metal revision's results folder is set there after this file is included.
 define VIEW_RULES
 VIEW_$(1) := $(VIEWS_DIR)/$(1)
 VIEW_WORK_$(1) := $(VIEWS_DIR)/$(1)/work
@@ -219,8 +225,6 @@ model-check-views-$(1): $$(foreach corner,slow fast,$$(VIEW_$(1))/$(DESIGN)_$$(c
 	if [ $$$$status != 0 ]; then echo "model-check-views: FAIL $(1)"; exit 1; fi
 	@echo "model-check-views: $(1) models within $(MODEL_MARGIN_NS) ns of the layout, and the broken model fails"
 endef
-
-$(foreach revision,$(VIEW_REVISIONS),$(eval $(call VIEW_RULES,$(revision))))
 
 .PHONY: views sdc-views-check sdc-views-timing model-check-views
 views: $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
