@@ -13,10 +13,13 @@ content_stamp = mkdir -p $(@D) && { $(1); } > $@.new && if cmp -s $@.new $@; the
 include tools/flow.mk
 include tools/netlist_sim.mk
 
+# View rules of every revision, once every level's results folder is set
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call VIEW_RULES,$(revision))))
+
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: signoff-run-m1 release-run-m1 record-m1 mask-xor
+.PHONY: signoff-run-m1 release-run-m1 record-m1 mask-xor clock-check-m1 pin-match-m1
 .PHONY: all paths-135 early-135 clock-check-135 pin-plan-check pin-match-135 picture-135 signoff-run-135 release-run-135 record-135 fill-trial fill-trial-config antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
@@ -170,10 +173,13 @@ picture-eco: $(ECO_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_pi
 # Pin tables of the integration notes against each revision's delivered abstract
 # Every signal pin of the LEF must stand in the revision's table with its direction, edge, layer, centre and
 # width, and the table may name no other. A copy of each abstract with one pin moved by a pin pitch must fail.
+# The metal revision keeps the ECO revision's pins, so its abstract is held to the ECO revision's table.
 PIN_TABLE_DIR := $(BUILD)/pin_tables
-PIN_TABLE_REVISIONS := base:base:clk_core:104.160:106.080 ECO:eco:vm_valid:2544.000:2545.920
+PIN_TABLE_REVISIONS := base:base:clk_core:104.160:106.080 ECO:eco:vm_valid:2544.000:2545.920 \
+  ECO:m1:vm_valid:2544.000:2545.920
 
-pin-tables: $(VIEW_WORK_base)/layout.done $(VIEW_WORK_eco)/layout.done doc/integration.rst scripts/pin_table.py
+pin-tables: $(VIEW_WORK_base)/layout.done $(VIEW_WORK_eco)/layout.done $(VIEW_WORK_m1)/layout.done doc/integration.rst \
+  scripts/pin_table.py
 	rm -rf $(PIN_TABLE_DIR)
 	mkdir -p $(PIN_TABLE_DIR)
 	for entry in $(PIN_TABLE_REVISIONS); do \
@@ -187,7 +193,7 @@ pin-tables: $(VIEW_WORK_base)/layout.done $(VIEW_WORK_eco)/layout.done doc/integ
 	  grep "pin_table: FAIL $$title: $$pin: centre $$noted um in the notes, $$moved um in the abstract" \
 	    $(PIN_TABLE_DIR)/$$revision.moved.log; \
 	done
-	@echo "pin-tables: both tables match their abstracts, both moved pins fail"
+	@echo "pin-tables: every abstract matches its table, every moved pin fails"
 
 # Scan chain views
 # Each revision's chains, traced through its delivered netlist, as a DEF with only the SCANCHAINS section:
@@ -205,6 +211,9 @@ $(VIEWS_DIR)/%/$(DESIGN)_scan.def: $(VIEWS_DIR)/%/work/layout.done scripts/scan_
 scan-views: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS_DIR)/$(revision)/$(DESIGN)_scan.def)
 
 views: scan-views
+
+# Add the scan view to each revision's views
+$(foreach revision,$(VIEW_REVISIONS),$(eval views-$(revision): $(VIEWS_DIR)/$(revision)/$(DESIGN)_scan.def))
 
 scan-views-check: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS_DIR)/$(revision)/$(DESIGN)_scan.def)
 	for revision in $(VIEW_REVISIONS); do \
@@ -255,15 +264,17 @@ antenna-views: $(foreach revision,$(VIEW_REVISIONS),$(VIEW_WORK_$(revision))/lay
 
 # Stricter antenna deck on every layout
 # A copy of the kit's antenna deck, made at run time, that excuses a gate only where a diode joins its net on
-# the same level. The layouts run side by side, about 14 minutes each on one core. Every marker fails the
-# target. A small layout with an inverter input on a 100 um2 Metal1 plate must give markers first.
+# the same level. The layouts run side by side on one thread each, about 15 minutes each. Every marker fails
+# the target. A small layout with an inverter input on a 100 um2 Metal1 plate must give markers first.
 ANTENNA_STRICT_DIR := $(BUILD)/antenna_strict
 ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_STRICT_LAYOUTS := base:$(FLOW_RESULTS)/6_final.gds eco:$(ECO_RESULTS)/6_final.gds l135:$(L135_RESULTS)/6_final.gds
-antenna_deck = klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc -rd threads=2 -rd input=$(1) -rd topcell=$(2) \
-  -rd report=$(abspath $(ANTENNA_STRICT_DIR))/$(3).lyrdb > $(ANTENNA_STRICT_DIR)/$(3).log 2>&1
+ANTENNA_STRICT_LAYOUTS := base:$(FLOW_RESULTS)/6_final.gds eco:$(ECO_RESULTS)/6_final.gds l135:$(L135_RESULTS)/6_final.gds \
+  m1:$(M1_RESULTS)/6_final.gds
+ANTENNA_STRICT_THREADS ?= 1
+antenna_deck = klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc -rd threads=$(ANTENNA_STRICT_THREADS) -rd input=$(1) \
+  -rd topcell=$(2) -rd report=$(abspath $(ANTENNA_STRICT_DIR))/$(3).lyrdb > $(ANTENNA_STRICT_DIR)/$(3).log 2>&1
 
-antenna-strict: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(L135_RESULTS)/6_final.gds scripts/antenna_strict.py
+antenna-strict: $(foreach entry,$(ANTENNA_STRICT_LAYOUTS),$(lastword $(subst :, ,$(entry)))) scripts/antenna_strict.py
 	rm -rf $(ANTENNA_STRICT_DIR)
 	mkdir -p $(ANTENNA_STRICT_DIR)
 	python3 scripts/antenna_strict.py deck $(ANTENNA_KIT_DECK) $(ANTENNA_STRICT_DIR)/strict.drc
@@ -299,13 +310,14 @@ ci:
 # These measure what sign-off does not: the reference model, lint, floorplan and scan targets, clock insertion
 # delay and skew, the scan shift through every chain, the control outputs after reset, the ECO's constraints, the
 # hand-off views against the layout and sign-off, the integration notes' pin tables, the antenna figures and the
-# scan chain views against the abstracts and netlists, the stricter antenna deck on both layouts, the clock gates'
-# load shares, their timing in both revisions and the workload power by group. The last two read the whole
-# sign-off runs.
+# scan chain views against the abstracts and netlists, the stricter antenna deck on every layout, the clock gates'
+# load shares, their timing in every revision, the workload power by group and the metal revision's changed
+# masks. The view timing, the gate timing and the power read the whole sign-off runs.
 OWN_CHECKS := model-check rtl-lint check-floorplan floorplan-faults clock-check scan-shift x-check netlist-faults \
   eco-budgets eco-sdc-check clock-check-eco scan-shift-eco x-check-eco clock-check-135 scan-shift-135 x-check-135 \
-  pin-plan-check pin-match-135 sdc-views-check sdc-views-timing model-check-views pin-tables antenna-views \
-  scan-views-check antenna-strict gate-activity gate-activity-faults gating-timing power-groups
+  clock-check-m1 scan-shift-m1 x-check-m1 netlist-faults-m1 pin-plan-check pin-match-135 pin-match-m1 \
+  sdc-views-check sdc-views-timing model-check-views pin-tables antenna-views scan-views-check antenna-strict \
+  gate-activity gate-activity-faults gating-timing power-groups mask-xor
 
 own-checks:
 	@failed=""; \
@@ -328,8 +340,8 @@ signoff-run-eco: $(ECO_RESULTS)/6_final.gds $(BUILD)/signoff_inputs/eco/power_so
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES)
 
 # Clock gate timing
-# The enable checks of the data clock gates and the paths from free to gated registers, in both revisions and
-# modes at the slow and fast corners, on the final layout with the parasitics of the revision's whole sign-off
+# The enable checks of the data clock gates and the paths from free to gated registers, in every revision and
+# both modes at the slow and fast corners, on the final layout with the parasitics of the revision's whole sign-off
 # run, which must have run. A case fails on a negative slack or where a figure has no timed path. Constraints
 # with 1 ns of hold uncertainty, and constraints that take every path to the gates' pins out of timing, must fail.
 GATING_DIR := $(BUILD)/gating
@@ -339,6 +351,9 @@ GATING_SIGNOFF_base := $(abspath $(BUILD))/signoff/$(DESIGN)
 GATING_SIGNOFF_eco := $(abspath $(BUILD))/signoff/$(DESIGN)_eco
 GATING_SDC_l135 := $(abspath constraints/l135)
 GATING_SIGNOFF_l135 := $(abspath $(BUILD))/signoff/$(DESIGN)_135
+GATING_SDC_m1 := $(abspath constraints/eco)
+GATING_SIGNOFF_m1 := $(abspath $(BUILD))/signoff/$(DESIGN)_eco_m1
+GATING_REVISIONS := base eco l135 m1
 GATING_CORNER_slow := slow_1p08V_125C
 GATING_CORNER_fast := fast_1p32V_m40C
 
@@ -347,10 +362,10 @@ gating_case = revision=$(1) mode=$(2) corner=$(3) sdc=$(4) \
   spef=$(GATING_SIGNOFF_$(1))/parasitics/$(GATING_CORNER_$(3)).spef out=$(abspath $(5)).tsv; \
   $(GATING_RUN_$(1)) > $(5).log 2>&1
 
-gating-timing: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(L135_RESULTS)/6_final.gds scripts/gating_timing.tcl
+gating-timing: $(foreach revision,$(GATING_REVISIONS),$(VIEW_RESULTS_$(revision))/6_final.gds) scripts/gating_timing.tcl
 	rm -rf $(GATING_DIR)
 	mkdir -p $(GATING_DIR)/faults
-	$(foreach revision,base eco l135,$(foreach mode,func shift,$(foreach corner,slow fast, \
+	$(foreach revision,$(GATING_REVISIONS),$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  { $(call gating_case,$(revision),$(mode),$(corner),$(GATING_SDC_$(revision))/$(mode).sdc,$(GATING_DIR)/$(revision).$(mode).$(corner)) \
 	    || { grep -h 'gating_timing:' $(GATING_DIR)/$(revision).$(mode).$(corner).log || tail -3 $(GATING_DIR)/$(revision).$(mode).$(corner).log; \
 	         echo "gating-timing: FAIL $(revision) $(mode) $(corner)"; exit 1; }; }; \
@@ -363,11 +378,11 @@ gating-timing: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(L135_RES
 	grep 'gating_timing: FAIL negative slack: gating_hold' $(GATING_DIR)/faults/hold.log
 	! { $(call gating_case,base,func,fast,$(abspath $(GATING_DIR))/faults/no_gate.sdc,$(GATING_DIR)/faults/no_gate); }
 	grep 'gating_timing: FAIL no timed path for gating_setup' $(GATING_DIR)/faults/no_gate.log
-	@echo "gating-timing: 12 cases passed, both broken constraints fail"
+	@echo "gating-timing: 4 cases of each of $(words $(GATING_REVISIONS)) revisions passed, both broken constraints fail"
 
 # Workload power by group
 # Sign-off's power of each instance on the workload, by clock network, registers, combinational logic and
-# macros, for both revisions, from their whole sign-off runs, which must have run. It fails where the groups
+# macros, for every revision, from their whole sign-off runs, which must have run. It fails where the groups
 # miss sign-off's total by more than 0.1%. A copy of the base run without its instance of the most power must fail.
 POWER_GROUPS_DIR := $(BUILD)/power_groups
 
@@ -376,7 +391,8 @@ power-groups:
 	mkdir -p $(POWER_GROUPS_DIR)/faults/short/power
 	python3 scripts/power_groups.py --run base $(BUILD)/signoff/$(DESIGN) $(FLOW_RESULTS)/6_final.def \
 	  --run eco $(BUILD)/signoff/$(DESIGN)_eco $(ECO_RESULTS)/6_final.def \
-	  --run l135 $(BUILD)/signoff/$(DESIGN)_135 $(L135_RESULTS)/6_final.def --out $(POWER_GROUPS_DIR)/power_groups.tsv
+	  --run l135 $(BUILD)/signoff/$(DESIGN)_135 $(L135_RESULTS)/6_final.def \
+	  --run m1 $(BUILD)/signoff/$(DESIGN)_eco_m1 $(M1_RESULTS)/6_final.def --out $(POWER_GROUPS_DIR)/power_groups.tsv
 	cp $(BUILD)/signoff/$(DESIGN)/report.json $(POWER_GROUPS_DIR)/faults/short/
 	line=$$(awk -F'\t' 'NR > 1 && $$3 + $$4 + $$5 > most {most = $$3 + $$4 + $$5; line = NR} END {print line + 0}' \
 	  $(BUILD)/signoff/$(DESIGN)/power/instances.tsv); \
@@ -388,11 +404,12 @@ power-groups:
 	grep 'power_groups: FAIL base: the groups add up to' $(POWER_GROUPS_DIR)/faults/short.log
 	@echo "power-groups: every revision adds up to sign-off's total, the short copy fails"
 
-# The four whole sign-off runs side by side
-# Most of a run is the single-threaded part of the rule decks, so four runs take little longer than one.
+# The four whole sign-off runs, three side by side
+# Most of a run is the single-threaded part of the rule decks, so three runs take little longer than one. Three
+# runs used up to 40 GB of the machine's 47 GB, so the fourth starts when one of them ends.
 signoff-runs:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-run signoff-run-eco signoff-run-135 signoff-run-m1 \
-	  SIGNOFF_CORES=3
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-run signoff-run-eco signoff-run-135 signoff-run-m1 \
+	  SIGNOFF_CORES=5
 
 # Release runs of both revisions, after make signoff, with nothing open
 release-run:
@@ -402,8 +419,8 @@ release-run-eco:
 	signoff run $(SIGNOFF_ECO_CONFIG) --release -j $(SIGNOFF_CORES)
 
 release:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target release-run release-run-eco release-run-135 release-run-m1 \
-	  SIGNOFF_CORES=3
+	$(MAKE) --no-print-directory -j 3 --output-sync=target release-run release-run-eco release-run-135 release-run-m1 \
+	  SIGNOFF_CORES=5
 
 # Record the ECO's figures in runs/signoff.csv
 # Sign-off records only in a run of its own. Run this before the release runs, which compare with it.
@@ -584,6 +601,33 @@ release-run-m1:
 
 record-m1:
 	signoff run $(SIGNOFF_M1_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/record_m1
+
+# Clock insertion delay and skew of the metal revision's layout
+# The clock tree is the ECO revision's. The same check with a skew limit of 0.3 ns must fail.
+CLOCK_CHECK_DIR := $(BUILD)/clock_check
+CLOCK_CHECK_M1_RUN = $(M1_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl)
+
+clock-check-m1: $(M1_RESULTS)/6_final.gds scripts/clock_tree.tcl
+	mkdir -p $(CLOCK_CHECK_DIR)
+	$(CLOCK_CHECK_M1_RUN) RUN_LOG_NAME_STEM=clock_tree | grep clock_tree:
+	! $(CLOCK_CHECK_M1_RUN) RUN_LOG_NAME_STEM=clock_tree_tight CLOCK_SKEW_LIMIT=0.3 > $(CLOCK_CHECK_DIR)/m1_tight.log 2>&1
+	grep 'clock_tree: FAIL skew .* limit 0.3 ns' $(CLOCK_CHECK_DIR)/m1_tight.log
+	@echo "clock-check-m1: within both limits, and the check at a skew limit of 0.3 ns fails"
+
+# The metal revision's abstract against the ECO revision's
+# A change in metal alone must leave every signal pin and the outline as they are. A copy with vm_valid moved
+# by a pin pitch must fail.
+PIN_MATCH_M1_DIR := $(BUILD)/pin_match_m1
+
+pin-match-m1: $(VIEW_WORK_eco)/layout.done $(VIEW_WORK_m1)/layout.done scripts/pin_match.py
+	rm -rf $(PIN_MATCH_M1_DIR)
+	mkdir -p $(PIN_MATCH_M1_DIR)
+	python3 scripts/pin_match.py $(VIEW_eco)/$(DESIGN).lef $(VIEW_m1)/$(DESIGN).lef
+	awk '$$1 == "PIN" {move = ($$2 == "vm_valid")} move && $$1 == "RECT" {$$2 += 1.92; $$4 += 1.92; move = 0} {print}' \
+	  $(VIEW_m1)/$(DESIGN).lef > $(PIN_MATCH_M1_DIR)/moved.lef
+	! python3 scripts/pin_match.py $(VIEW_eco)/$(DESIGN).lef $(PIN_MATCH_M1_DIR)/moved.lef > $(PIN_MATCH_M1_DIR)/moved.log
+	grep 'pin_match: FAIL vm_valid: INPUT' $(PIN_MATCH_M1_DIR)/moved.log
+	@echo "pin-match-m1: the metal revision's pins and outline equal the ECO revision's, and the moved copy fails"
 
 # Changed masks
 # The metal revision's GDS is compared with the ECO revision's layer by layer, cell by cell. The list of masks

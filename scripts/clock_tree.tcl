@@ -6,12 +6,22 @@
 # register and macro clock pin of clk_core and clk_axi. It fails if the latest arrival
 # exceeds the insertion limit or the spread of arrivals exceeds the skew limit.
 
-set insertion_limit 3.0
-set skew_limit 0.6
-
 proc fail {message} {
   puts "clock_tree: ERROR $message"
   exit 1
+}
+
+# Limits
+# CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT can set tighter limits, for seeing the check fail, but never looser.
+set insertion_limit 3.0
+set skew_limit 0.6
+foreach {name variable} {CLOCK_INSERTION_LIMIT insertion_limit CLOCK_SKEW_LIMIT skew_limit} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    if {![string is double -strict $::env($name)] || $::env($name) > [set $variable]} {
+      fail "$name $::env($name) is not a number within the limit of [set $variable] ns"
+    }
+    set $variable $::env($name)
+  }
 }
 
 # Read the design after the tree

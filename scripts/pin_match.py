@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Pins of one abstract against another's
 
-The 135 MHz level drops into the ECO revision's slot, so its abstract must have the ECO revision's outline
-and every signal pin of it with the same direction, layer and shapes, and no other signal pin. Supply pins
-are left out. Exit 1 with a line for each difference.
+The 135 MHz level and the metal revision drop into the ECO revision's slot, so each abstract must have the
+ECO revision's outline and every signal pin of it with the same direction, layer and shapes, and no other
+signal pin. Supply pins are left out. Exit 1 with a line for each difference.
 """
 
 import argparse
