@@ -19,7 +19,7 @@ $(foreach revision,$(VIEW_REVISIONS),$(eval $(call VIEW_RULES,$(revision))))
 SIGNOFF_CONFIG ?= signoff/obelisk_ofm.toml
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
-.PHONY: signoff-run-m1 release-run-m1 record-m1 mask-xor clock-check-m1 pin-match-m1
+.PHONY: signoff-run-m1 release-run-m1 record-m1 mask-xor picture-m1 clock-check-m1 pin-match-m1
 .PHONY: all paths-135 early-135 clock-check-135 pin-plan-check pin-match-135 picture-135 signoff-run-135 release-run-135 record-135 fill-trial fill-trial-config antenna-strict antenna-views pin-tables scan-views scan-views-check gating-timing gate-activity power-groups paths paths-eco signoff signoff-run signoff-run-eco signoff-runs release release-run release-run-eco record-eco eco-sdc-check clock-check-eco picture-eco ci own-checks floorplan-faults eco-budgets model-check rtl-lint bench early check-floorplan placed-timing clock-check picture clean FORCE
 
 all: signoff
@@ -628,6 +628,17 @@ pin-match-m1: $(VIEW_WORK_eco)/layout.done $(VIEW_WORK_m1)/layout.done scripts/p
 	! python3 scripts/pin_match.py $(VIEW_eco)/$(DESIGN).lef $(PIN_MATCH_M1_DIR)/moved.lef > $(PIN_MATCH_M1_DIR)/moved.log
 	grep 'pin_match: FAIL vm_valid: INPUT' $(PIN_MATCH_M1_DIR)/moved.log
 	@echo "pin-match-m1: the metal revision's pins and outline equal the ECO revision's, and the moved copy fails"
+
+# Picture of the metal revision's patch
+# The southeast pocket with the patched nets, the tie nets of the spares and the fault and status ports.
+PICTURE_M1_DEF := $(BUILD)/picture/$(DESIGN)_eco_m1.def
+
+picture-m1: $(M1_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_picture.tcl
+	mkdir -p $(dir $(PICTURE_M1_DEF))
+	python3 scripts/picture_def.py $< $(PICTURE_M1_DEF) --nets 'fault_verdict_n' 'fault_raised_*' 'fault_confirm_*' \
+	  net11997 net12019 net12068 net12394 net14150 net9867 'spare_*_low' 'flt_*' 'sts_*'
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_M1_DEF) LAYOUT_PNG=doc/figures/layout_m1.png \
+	  LAYOUT_AREA="2590 20 2740 250" openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Changed masks
 # The metal revision's GDS is compared with the ECO revision's layer by layer, cell by cell. The list of masks

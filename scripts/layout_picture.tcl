@@ -9,6 +9,10 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(LAYOUT_DEF)
 
-# Draw the layout
-save_image -width 640 $::env(LAYOUT_PNG)
+# Draw the layout, or the part of it that LAYOUT_AREA gives in um (x1 y1 x2 y2)
+if {[info exists ::env(LAYOUT_AREA)]} {
+  save_image -area $::env(LAYOUT_AREA) -width 640 $::env(LAYOUT_PNG)
+} else {
+  save_image -width 640 $::env(LAYOUT_PNG)
+}
 puts "layout_picture: wrote $::env(LAYOUT_PNG)"
