@@ -8,7 +8,7 @@ on wire estimates, so it is an estimate until the layout is routed and extracted
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
 its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
-runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
+runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. The metal revision's are those of its whole run S24; its layouts M1 and M2 took under a minute each. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -645,6 +645,36 @@ them.
      - 0
      - 902,111
      - speed-grade-135
+   * - M1
+     - e2c6542
+     - metal patch of E4 without the scan stitch, routed below Metal4; logic, layout and deck groups PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 902,111
+     - metal-revision
+   * - M2
+     - e2c6542
+     - M1 with the three new flops on the scan chain; the delivered metal revision
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 902,111
+     - metal-revision
+   * - S24
+     - e2c6542
+     - whole sign-off of M2 with --record, SIGNOFF PASS
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - metal-revision
 
 The floorplan check in CI runs on every placement. Its first run on R2 found the scan-out
 gates and spare cells without supply connections (record placed-timing).
