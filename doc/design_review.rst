@@ -445,12 +445,14 @@ open.
        verdict and the last verdict before it since the core reset both raise the flag.
        ``IRQ_STATUS`` bit 1, the verdict registers and the log stay raw, so software sees
        a first raise at once. The option's default is the released function, so the
-       released levels synthesize to the netlist of release 1.4 (commit 88b71f7), and a
-       proof that make runs compares them.
+       released levels synthesize to the netlist of release 1.4 (commit 88b71f7), which
+       ``make released-function`` proves equal to the present RTL without the option.
      - The reference model's tests of the option (a single raise, two in a row, raise,
        clear and raise, an abort between two raises, a core reset, a region count of 0),
-       which fail when the model's rule is broken (``--inject single-verdict``). A bench
-       run of the RTL with the option is not recorded yet (open).
+       which fail when the model's rule is broken (``--inject single-verdict``). The
+       bench's confirm run and its confirmed-flag checks in every run, on the RTL and on
+       the metal revision's netlists (run S24: bench, gatesim), and the nine deliberate
+       faults of the new RTL lines, each of which fails the bench (S24: faults).
    * - A metal-only change outside the southeast pocket has no spare cell within reach.
        The only spares are the pocket's 38 gates (8 ``nand2``, 8 ``nor2``, 6 ``inv``, 4
        ``buf_2``, 4 ``mux2``, 4 ``a21oi``, 4 ``o21ai``) and 12 scan flops

@@ -2,7 +2,9 @@ Obelisk-OFM integration notes
 =============================
 
 These notes are for the chip team that places ``obelisk_ofm``. The block is handed over in
-two revisions with the same outline, logic, clock tree and supplies.
+two revisions with the same outline, logic, clock tree and supplies, and in two further
+levels of the ECO revision's slot: the 135 MHz level and the metal revision with confirmed
+fault flags (The 135 MHz level, The metal revision).
 
 * The ECO revision, ``obelisk_ofm_eco``, has the vehicle-motion bus on the south edge over
   the block's southeast pocket, for the chip's revised floorplan. The chip takes this
@@ -647,6 +649,56 @@ the ECO revision. Release 1.4 (commit 88b71f7) releases it beside the two revisi
   Metal5 inside the block.
 * The scan chain view ``obelisk_ofm_scan.def`` is the level's own: the same eight chains, ports
   and clocks, with the level's flops in its own shift order.
+
+The metal revision
+------------------
+
+``obelisk_ofm_eco_m1`` is the ECO revision with the confirmed fault flags (specification,
+Confirmed fault flags), made in metal only on the ECO revision's layout with spare cells of
+the southeast pocket (runs record metal-revision). Where the ECO revision's base masks are
+made, the chip takes this revision in its place at 117.5 MHz and reorders only the masks
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - Shapes removed
+     - Shapes added
+   * - Metal1
+     - 21
+     - 36
+   * - Via1
+     - 21
+     - 22
+   * - Metal2
+     - 83
+     - 248
+   * - Via2
+     - 4
+     - 79
+   * - Metal3
+     - 4
+     - 127
+
+The counts come from ``make mask-xor``, which compares the two GDS files layer by layer and
+counts a via on each of its via cell's layers. Every other mask, the base layers and Via3 to
+TopMetal2, is the ECO revision's.
+
+* Unchanged for the chip: the cell name ``obelisk_ofm``, the outline, every signal pin's name,
+  direction, layer, shape and place (``make pin-match-m1`` compares the abstract with the ECO
+  revision's), the supply straps and the power feed points, the clock tree, and the ECO
+  revision's port budgets and constraints.
+* Changed: the timing views, netlists and parasitics, which ``make views`` writes into
+  ``build/views/m1`` under the same file names. The chip reads the new timing models and SDC
+  views. The scan chain view grows by the three flops of the confirmed flags, which sit on
+  the port registers' chain behind ``fault_q[2]``.
+* What the safety manager's software sees: ``IRQ_STATUS`` bit 1 is set at the first verdict
+  that raises a flag, as before, and the region verdict registers show that raise at once.
+  ``flt_frozen``, ``flt_misaligned``, ``flt_untextured`` and ``STATUS`` bits 0 to 2 rise only
+  at the second verdict in a row that raises the flag, so ``STATUS`` can read 0 after the
+  interrupt of a first raise. An aborted frame neither confirms nor clears a flag, and after
+  a core reset the first verdict sets none.
 
 Release 1.3
 -----------

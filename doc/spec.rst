@@ -809,5 +809,6 @@ flags). The reason is a change of function that the chip asks for, because a sin
 disturbed frame trips the safety manager. The change sits behind a build option whose
 default is the released function, so that the released levels keep their function and
 their netlist. Built without the option, the RTL synthesizes to the same netlist as
-release 1.4 (commit 88b71f7), and a proof that make runs compares them. The design review
+release 1.4 (commit 88b71f7), which ``make released-function`` proves equal to the present
+RTL without the option. The design review
 records the change (Confirmed fault flags).
