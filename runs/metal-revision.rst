@@ -69,6 +69,10 @@ fast corner the spare flops' clock arrives at 0.90 ns and the port registers' at
      - 24
      - 0
 
+No old logic goes dead, since the old next-state nets feed the new cells. The tie cells of
+the used spares stay in place, and 11 of them now drive no pin (``spare_flop_10`` and
+``spare_flop_11`` share one); sign-off's structure check passes with them.
+
 The three new flops go into the port registers' scan chain behind ``fault_q[2]`` and ahead
 of ``stream_error_q``, on ``fault_q[2]``'s scan enable, so the chain grows by three flops.
 
