@@ -653,7 +653,7 @@ the ECO revision. Release 1.4 (commit 88b71f7) releases it beside the two revisi
 The metal revision
 ------------------
 
-``obelisk_ofm_eco_m1`` is the ECO revision with the confirmed fault flags (specification,
+``obelisk_ofm_eco_m1``, new in release 1.5, is the ECO revision with the confirmed fault flags (specification,
 Confirmed fault flags), made in metal only on the ECO revision's layout with spare cells of
 the southeast pocket (runs record metal-revision). Where the ECO revision's base masks are
 made, the chip takes this revision in its place at 117.5 MHz and reorders only the masks

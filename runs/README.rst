@@ -8,7 +8,7 @@ on wire estimates, so it is an estimate until the layout is routed and extracted
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
 its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
-runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. The metal revision's are those of its whole run S24; its layouts M1 and M2 took under a minute each. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
+runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. The metal revision's are those of its whole run S24; its layouts M1 and M2 took under a minute each. Release 1.5's runs S25 to S32 gave the same figures. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -675,6 +675,86 @@ them.
      - 0
      - 902,111
      - metal-revision
+   * - S25
+     - 847dc7c
+     - make signoff on a clean clone of 83f09bc: whole run of R10, SIGNOFF PASS
+     - 1.031
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - release-1.5
+   * - S26
+     - 847dc7c
+     - the same make signoff: whole run of E4, SIGNOFF PASS
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - release-1.5
+   * - S27
+     - 847dc7c
+     - the same make signoff: whole run of L10, SIGNOFF PASS
+     - 0.152
+     - 0
+     - 0.041 (func and shift, fast)
+     - 3 tracks on 3 edges (L10)
+     - 0
+     - 908,096
+     - release-1.5
+   * - S28
+     - e2c6542
+     - the same make signoff: whole run of M2, SIGNOFF PASS
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - release-1.5
+   * - S29
+     - e2c6542
+     - release run of M2 for release 1.5 on the clone of 83f09bc, SIGNOFF PASS
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - release-1.5
+   * - S30
+     - 847dc7c
+     - release run of E4 for release 1.5 on the same clone, SIGNOFF PASS
+     - 1.032
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - release-1.5
+   * - S31
+     - 847dc7c
+     - release run of R10 for release 1.5 on the same clone, SIGNOFF PASS
+     - 1.031
+     - 0
+     - 0.030 (func and shift, fast)
+     - 
+     - 0
+     - 902,111
+     - release-1.5
+   * - S32
+     - 847dc7c
+     - release run of L10 for release 1.5 on the same clone, SIGNOFF PASS
+     - 0.152
+     - 0
+     - 0.041 (func and shift, fast)
+     - 3 tracks on 3 edges (L10)
+     - 0
+     - 908,096
+     - release-1.5
 
 The floorplan check in CI runs on every placement. Its first run on R2 found the scan-out
 gates and spare cells without supply connections (record placed-timing).
