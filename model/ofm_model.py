@@ -499,14 +499,15 @@ class SampleChecker:
 
     def frame_start(self):
         """Count a frame start and return the latched sample, or None if not usable."""
-        self.frames_since_good = min(15, self.frames_since_good + 1)
+        self.frames_since_good = min(16, self.frames_since_good + 1)
         if self.received and self.frames_since_good <= self.config.sample_stale:
             return self.pending
         return None
 
     @property
     def status(self):
-        return self.last_sequence | (self.rejected << 16) | (self.frames_since_good << 24)
+        age = min(15, self.frames_since_good)
+        return self.last_sequence | (self.rejected << 16) | (age << 24)
 
 
 # Unit conversions

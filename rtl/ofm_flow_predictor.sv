@@ -230,7 +230,7 @@ module ofm_flow_predictor (
     if (!rst_n)
       usable_q <= 1'b0;
     else if (frame_start)
-      usable_q <= received_q && age_next <= sample_stale;
+      usable_q <= received_q && !(&age_q) && age_next <= sample_stale;
   end
 
   // Serial multiplier, least significant multiplier bit first, adding into the upper part and shifting right

@@ -40,14 +40,13 @@ module ofm_line_writer (
 
   typedef enum logic [1:0] {
     HUNT  = 2'd0,
-    HOLD  = 2'd1,
     FRAME = 2'd2,
     GAP   = 2'd3
   } mode_t;
 
   localparam logic [8:0] LAST_BEAT = 9'd319;
   localparam logic [8:0] LAST_LINE = 9'd359;
-  localparam logic [8:0] HOLD_LIMIT = 9'd320;
+  localparam logic [12:0] LEAD_BEATS = 13'd5120;
 
   mode_t       mode_q [2];
   logic [8:0]  beat_count [2];
@@ -56,7 +55,6 @@ module ofm_line_writer (
   logic [3:0]  band_q [2];
   logic [47:0] packed_beats [2];
   logic [1:0]  last_beat;
-  logic [1:0]  held_full;
   logic [1:0]  sof_taken_q;
   logic [3:0]  rows_q [2];
   logic [1:0]  done1_q;
@@ -76,8 +74,13 @@ module ofm_line_writer (
   logic [1:0]  error;
   logic [1:0]  take;
   logic [1:0]  drop;
-  logic [1:0]  release_held;
+  logic [1:0]  restart;
   logic [1:0]  sof_now;
+  logic [1:0]  hunt_take;
+  logic        lead_count;
+  logic        lead_clk;
+  logic [12:0] lead_q;
+  logic        lead_full_q;
   logic        pair_now;
   logic        abort_now;
   logic        both_started;
@@ -87,7 +90,6 @@ module ofm_line_writer (
   logic [1:0]  band_end;
   logic [6:0]  word [2];
   logic [3:0]  band_ahead [2];
-  logic [1:0]  held_load;
   logic        live_word_clk;
   logic        prev_word_clk;
 
@@ -100,22 +102,33 @@ module ofm_line_writer (
       word[s] = beat_count[s][8:2];
       band_ahead[s] = band_q[s] - finished_rows;
       room[s] = band_ahead[s][3] || band_ahead[s] <= 4'd2;
-      bad[s] = mode_q[s] == FRAME ? (sof[s] || eol[s] != last_beat[s]) : !sof[s];
-      error[s] = video_up && head_valid[s] && (mode_q[s] == FRAME || mode_q[s] == GAP) && bad[s];
+      // In a frame: sof, or eol off the last beat of a row. Between frames: a beat without sof, or
+      // with eol. While hunting: a start of frame with eol.
+      case (mode_q[s])
+        FRAME:   bad[s] = sof[s] || eol[s] != last_beat[s];
+        GAP:     bad[s] = !sof[s] || eol[s];
+        default: bad[s] = sof[s] && eol[s];
+      endcase
+      error[s] = video_up && head_valid[s] && bad[s];
     end
   end
 
   assign abort_now = |error || !video_up;
-  assign pair_now = mode_q[0] == HOLD && mode_q[1] == HOLD && search_ready && &room;
 
-  // Beats taken, dropped while hunting, dropped with a held start of frame, or dropped as a stream error
+  // Beats taken, dropped while hunting, or dropped as a stream error. A start of frame found while
+  // hunting is taken once any abort has reached the search and the search is ready, and its frame
+  // goes on into the line buffer alone, without stalling its stream. If the other stream drops
+  // LEAD_BEATS beats and then one more before its own start of frame, the frame started alone is
+  // given up with that beat and its stream hunts again.
   always_comb begin
-    for (int s = 0; s < 2; s++)
-      drop[s] = !abort_now && head_valid[s] && mode_q[s] == HUNT && !sof[s];
     for (int s = 0; s < 2; s++) begin
-      take[s] = !abort_now && head_valid[s] && room[s]
-                && (((mode_q[s] == FRAME || mode_q[s] == GAP) && !bad[s]) || pair_now);
-      release_held[s] = !abort_now && mode_q[s] == HOLD && drop[1-s] && held_full[s];
+      drop[s] = !abort_now && head_valid[s] && mode_q[s] == HUNT && !sof[s];
+      hunt_take[s] = !abort_now && !abort_q && search_ready && head_valid[s] && room[s] && mode_q[s] == HUNT && sof[s];
+    end
+    for (int s = 0; s < 2; s++) begin
+      restart[s] = mode_q[s] == FRAME && sof_taken_q[s] && drop[1-s] && lead_full_q;
+      take[s] = (!abort_now && head_valid[s] && room[s] && !restart[s]
+                 && (mode_q[s] == FRAME || mode_q[s] == GAP) && !bad[s]) || hunt_take[s];
       sof_now[s] = take[s] && sof[s];
       word_end[s] = beat_count[s][1:0] == 2'd3;
       row_end[s] = last_beat[s];
@@ -124,7 +137,7 @@ module ofm_line_writer (
     end
   end
 
-  assign head_pop = take | drop | release_held | error;
+  assign head_pop = take | drop | error;
 
   // Stream modes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,15 +149,11 @@ module ofm_line_writer (
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (abort_now)
-          mode_q[s] <= HUNT;
-        else if (mode_q[s] == HUNT && head_valid[s] && sof[s])
-          mode_q[s] <= HOLD;
-        else if (release_held[s])
+        if (abort_now || restart[s])
           mode_q[s] <= HUNT;
         else if (take[s])
           mode_q[s] <= frame_end[s] ? GAP : FRAME;
-        if (flush) begin
+        if (flush || restart[s]) begin
           quad_q[s] <= 3'd0;
           band_q[s] <= 4'd0;
         end else if (take[s]) begin
@@ -157,28 +166,41 @@ module ofm_line_writer (
     end
   end
 
-  // Held start of frame: cleared when it arrives, counted while the other stream drops
-  always_comb begin
-    for (int s = 0; s < 2; s++)
-      held_load[s] = !abort_now && ((mode_q[s] == HUNT && head_valid[s] && sof[s])
-                                    || (mode_q[s] == HOLD && drop[1-s] && !held_full[s]));
+  // Beats that the other stream drops while a frame runs alone
+  assign lead_count = (sof_taken_q[0] && drop[1]) || (sof_taken_q[1] && drop[0]);
+
+  ofm_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (|hunt_take || lead_count || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_q <= 13'd0;
+      lead_full_q <= 1'b0;
+    end else if (|hunt_take) begin
+      lead_q <= 13'd0;
+      lead_full_q <= 1'b0;
+    end else begin
+      lead_q <= lead_q + 13'd1;
+      lead_full_q <= lead_full_q || lead_q == LEAD_BEATS - 13'd1;
+    end
   end
 
   // Stream counters and packing, each group behind its own clock gate
   for (genvar s = 0; s < 2; s++) begin : g_stream
     logic       beat_clk;
     logic       line_clk;
-    logic       held_clk;
     logic [2:0] pack_clk;
     logic [8:0] beat_q;
     logic       last_beat_q;
     logic [8:0] line_q;
-    logic [8:0] held_q;
-    logic       held_full_q;
 
     ofm_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      (flush || take[s] || !rst_n),
+      .enable      (flush || restart[s] || take[s] || !rst_n),
       .test_enable (test_mode),
       .gated_clk   (beat_clk)
     );
@@ -188,7 +210,7 @@ module ofm_line_writer (
       if (!rst_n) begin
         beat_q <= 9'd0;
         last_beat_q <= 1'b0;
-      end else if (flush) begin
+      end else if (flush || restart[s]) begin
         beat_q <= 9'd0;
         last_beat_q <= 1'b0;
       end else begin
@@ -199,7 +221,7 @@ module ofm_line_writer (
 
     ofm_clock_gate u_line_gate (
       .clk         (clk),
-      .enable      (flush || (take[s] && row_end[s]) || !rst_n),
+      .enable      (flush || restart[s] || (take[s] && row_end[s]) || !rst_n),
       .test_enable (test_mode),
       .gated_clk   (line_clk)
     );
@@ -207,30 +229,10 @@ module ofm_line_writer (
     always_ff @(posedge line_clk or negedge rst_n) begin
       if (!rst_n)
         line_q <= 9'd0;
-      else if (flush || frame_end[s])
+      else if (flush || restart[s] || frame_end[s])
         line_q <= 9'd0;
       else
         line_q <= line_q + 9'd1;
-    end
-
-    ofm_clock_gate u_held_gate (
-      .clk         (clk),
-      .enable      (held_load[s] || !rst_n),
-      .test_enable (test_mode),
-      .gated_clk   (held_clk)
-    );
-
-    always_ff @(posedge held_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        held_q <= 9'd0;
-        held_full_q <= 1'b0;
-      end else if (mode_q[s] == HUNT) begin
-        held_q <= 9'd0;
-        held_full_q <= 1'b0;
-      end else begin
-        held_q <= held_q + 9'd1;
-        held_full_q <= held_q == HOLD_LIMIT - 9'd1;
-      end
     end
 
     // Pack four beats into a word, one gate for each of the first three beats
@@ -251,7 +253,6 @@ module ofm_line_writer (
     assign beat_count[s] = beat_q;
     assign last_beat[s] = last_beat_q;
     assign line_count[s] = line_q;
-    assign held_full[s] = held_full_q;
     assign packed_beats[s] = {g_pack[2].pack_q, g_pack[1].pack_q, g_pack[0].pack_q};
   end
 
@@ -302,9 +303,9 @@ module ofm_line_writer (
       rows_q[1] <= 4'd0;
     end else begin
       done1_q <= take & band_end;
-      done2_q <= done1_q;
+      done2_q <= done1_q & ~restart;
       for (int s = 0; s < 2; s++) begin
-        if (flush)
+        if (flush || restart[s])
           rows_q[s] <= 4'd0;
         else if (done2_q[s])
           rows_q[s] <= rows_q[s] + 4'd1;
@@ -327,7 +328,7 @@ module ofm_line_writer (
       if (abort_now || both_started)
         sof_taken_q <= 2'b00;
       else
-        sof_taken_q <= sof_taken_q | sof_now;
+        sof_taken_q <= (sof_taken_q & ~restart) | sof_now;
     end
   end
 
