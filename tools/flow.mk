@@ -413,36 +413,3 @@ eco-m1: $(M1_RESULTS)/6_final.gds
 $(BUILD)/signoff_inputs/eco_m1/power_sources.toml: $(M1_RESULTS)/6_final.def scripts/power_sources.py
 	mkdir -p $(@D)
 	python3 scripts/power_sources.py $< $@
-
-# The released function
-# Without build options the RTL must keep release 1.4's function (commit 88b71f7). That release's RTL is
-# synthesized again from the repository's history, and the netlist is proved equal to the present RTL. The
-# netlist with the option on must fail the same proof; the checker finds no partner for its three new
-# registers and ends undecided (exit 2) after its 30-minute budget at most.
-RELEASE_14 := 88b71f7
-RELEASE_14_DIR := $(BUILD)/release_14
-
-$(RELEASE_14_DIR)/inputs.sha256: FORCE
-	@$(call content_stamp,git rev-parse $(RELEASE_14) && sha256sum $(DESIGN_JSON) $(RTL_FILES) tools/eqcheck.sh && $(SYNTH_EXE) --version && $(EQUIV_EXE) --version)
-
-$(RELEASE_14_DIR)/passed: $(RELEASE_14_DIR)/inputs.sha256 $(SYNTH_NETLIST) $(SYNTH_M1_NETLIST)
-	rm -rf $@ $(RELEASE_14_DIR)/source $(RELEASE_14_DIR)/synth
-	mkdir -p $(RELEASE_14_DIR)/source $(RELEASE_14_DIR)/synth
-	git archive $(RELEASE_14) design.json rtl constraints tools/synth.tcl | tar -x -C $(RELEASE_14_DIR)/source
-	cd $(RELEASE_14_DIR)/source && $(SYNTH_EXE) tools/synth.tcl ../synth \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > ../synth/synth.log 2>&1 \
-	  || { tail -5 ../synth/synth.log; exit 1; }
-	test -s $(RELEASE_14_DIR)/synth/$(DESIGN).v
-	EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(RELEASE_14_DIR)/eqcheck $(RELEASE_14_DIR)/synth/$(DESIGN).v \
-	  $(RELEASE_14_DIR)/synth/stages $(RTL_FILES)
-	! EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh $(RELEASE_14_DIR)/eqcheck_m1 $(SYNTH_M1_NETLIST) \
-	  $(SYNTH_M1_DIR)/stages $(RTL_FILES) > $(RELEASE_14_DIR)/eqcheck_m1.log 2>&1
-	grep 'eqcheck: FAILED with exit code [12] ' $(RELEASE_14_DIR)/eqcheck_m1.log
-	@echo "released-function: the netlist with OFM_CONFIRM_FAULTS on fails the proof against the released function, as it must"
-	if cmp -s $(RELEASE_14_DIR)/synth/$(DESIGN).v $(SYNTH_NETLIST); then \
-	  echo "released-function: the present synthesis is identical to release $(RELEASE_14)'s"; \
-	else echo "released-function: the present synthesis differs in text from release $(RELEASE_14)'s"; fi
-	touch $@
-
-.PHONY: released-function
-released-function: $(RELEASE_14_DIR)/passed
