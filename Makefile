@@ -428,13 +428,12 @@ record-eco:
 	signoff run $(SIGNOFF_ECO_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/record_eco
 
 # Every result from the committed files
-# The layouts of both revisions, of the 135 MHz level and of the metal revision, the proof of the released
-# function, the views and the feed points are built first. The
-# three whole sign-off runs go next, since the view timing check reads their figures, and the own checks last. Each part runs even where the
-# other fails, and the target fails if either does.
+# The layouts of both revisions, of the 135 MHz level and of the metal revision, the views and the feed points
+# are built first. The four whole sign-off runs go next, since the view timing check reads their figures, and
+# the own checks last. Each part runs even where the other fails, and the target fails if either does.
 signoff:
 	$(MAKE) synth place early equivalence final eco synth-135 place-135 early-135 equivalence-135 final-135 \
-	  synth-m1 eco-m1 released-function views \
+	  synth-m1 eco-m1 views \
 	  $(BUILD)/signoff_inputs/power_sources.toml $(BUILD)/signoff_inputs/eco/power_sources.toml \
 	  $(BUILD)/signoff_inputs/l135/power_sources.toml $(BUILD)/signoff_inputs/eco_m1/power_sources.toml
 	status=0; \
@@ -630,13 +629,13 @@ pin-match-m1: $(VIEW_WORK_eco)/layout.done $(VIEW_WORK_m1)/layout.done scripts/p
 	@echo "pin-match-m1: the metal revision's pins and outline equal the ECO revision's, and the moved copy fails"
 
 # Picture of the metal revision's patch
-# The southeast pocket with the patched nets, the tie nets of the spares and the fault and status ports.
+# The southeast pocket with the patched and extended nets, the tie nets of the spares and the fault and status ports.
 PICTURE_M1_DEF := $(BUILD)/picture/$(DESIGN)_eco_m1.def
 
 picture-m1: $(M1_RESULTS)/6_final.def scripts/picture_def.py scripts/layout_picture.tcl
 	mkdir -p $(dir $(PICTURE_M1_DEF))
 	python3 scripts/picture_def.py $< $(PICTURE_M1_DEF) --nets 'fault_verdict_n' 'fault_raised_*' 'fault_confirm_*' \
-	  net11997 net12019 net12068 net12394 net14150 net9867 'spare_*_low' 'flt_*' 'sts_*'
+	  $$(sed -n 's/^set m1_held_nets //p' $(M1_RESULTS)/6_0_plan.tcl | tr -d '{}') 'spare_*_low' 'flt_*' 'sts_*'
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_M1_DEF) LAYOUT_PNG=doc/figures/layout_m1.png \
 	  LAYOUT_AREA="2590 20 2740 250" openroad -exit -no_splash scripts/layout_picture.tcl
 

@@ -324,15 +324,23 @@ def main():
     # Stitch the new flops into the port registers' scan chain
     # They go behind the last changed register, ahead of the flop that its output shifts into, on that
     # register's scan enable. The chain grows by one flop for each, in the order of the bits.
+    # The router may have put buffers between the register's output and the next scan input.
     last = bits[-1][0]
     last_q = layout.instances[last][1]["Q"]
-    successors = [(name, pins) for name, (master, pins) in layout.instances.items() if pins.get("SCD") == last_q]
+    shifted = [last_q]
+    for net in shifted:
+        shifted += [pins["X"] for master, pins in layout.instances.values()
+                    if master.startswith("sg13g2_buf_") and pins.get("A") == net]
+    successors = [(name, pins) for name, (master, pins) in layout.instances.items() if pins.get("SCD") in shifted]
     if len(successors) != 1:
         sys.exit(f"m1_plan: FAIL {last} shifts into {len(successors)} flops, not one")
     successor = successors[0][0]
+    scan_net = successors[0][1]["SCD"]
+    if scan_net != last_q:
+        print(f"m1_plan: {last} shifts into {successor} through buffers, on {scan_net}")
     scan_enable = layout.instances[last][1]["SCE"]
-    held_nets.update({last_q, scan_enable})
-    previous = last_q
+    held_nets.update({scan_net, scan_enable})
+    previous = scan_net
     flops = [edit[0] for edit in edits if edit[1] == "Q" and edit[0].startswith("spare_flop")]
     for flop in flops:
         edits += [(flop, "SCD", previous), (flop, "SCE", scan_enable)]
