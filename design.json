@@ -67,7 +67,8 @@
       "+test=streams",
       "+test=axi",
       "+test=samples",
-      "+test=classes"
+      "+test=classes",
+      "+test=stale_limit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -697,15 +697,27 @@ module ofm_tb;
   bit live_complete = 1'b0;
   bit prev_complete = 1'b0;
 
-  // Send frames back to back on one stream, then drop valid
-  task automatic play_stream(bit live, int frames [$], bit now);
-    foreach (frames[i]) begin
+  // Send frames back to back on one stream, then drop valid. A tail of beats from the end of a frame, which
+  // carry no sof, goes first.
+  task automatic play_stream(bit live, int frames [$], bit now, int tail = 0);
+    if (tail > 0) begin
       if (live) begin
-        u_live.send(frames[i], 0, FRAME_BEATS, now && i == 0);
+        u_live.send(frames[0], FRAME_BEATS - tail, tail, now);
         if (!u_live.completed)
           return;
       end else begin
-        u_prev.send(frames[i], 0, FRAME_BEATS, now && i == 0);
+        u_prev.send(frames[0], FRAME_BEATS - tail, tail, now);
+        if (!u_prev.completed)
+          return;
+      end
+    end
+    foreach (frames[i]) begin
+      if (live) begin
+        u_live.send(frames[i], 0, FRAME_BEATS, now && i == 0 && tail == 0);
+        if (!u_live.completed)
+          return;
+      end else begin
+        u_prev.send(frames[i], 0, FRAME_BEATS, now && i == 0 && tail == 0);
         if (!u_prev.completed)
           return;
       end
@@ -719,12 +731,12 @@ module ofm_tb;
     end
   endtask
 
-  task automatic play(int frames [$], bit now = 0);
+  task automatic play(int frames [$], bit now = 0, int live_tail = 0, int prev_tail = 0);
     live_complete = 1'b0;
     prev_complete = 1'b0;
     fork
-      play_stream(1'b1, frames, now);
-      play_stream(1'b0, frames, now);
+      play_stream(1'b1, frames, now, live_tail);
+      play_stream(1'b0, frames, now, prev_tail);
     join_none
   endtask
 
@@ -1082,14 +1094,61 @@ module ofm_tb;
     wait_verdicts(frame_total);
   endtask
 
-  // Back-to-back frames, then a live start of frame taken straight after the frame while the previous stream
-  // starts its next frame without sof. The live frame never pairs, so the abort leaves the frame number alone.
+  // Poll PROGRESS until a frame is being processed and check its number. Streams that have sent every beat
+  // without a pair end the run, since no verdict can follow.
+  task automatic wait_pair(int number, string what);
+    logic [31:0] progress;
+    forever begin
+      u_axi.lock();
+      reg_read(ADDR_PROGRESS, progress);
+      u_axi.unlock();
+      if (progress[13] === 1'b1)
+        break;
+      if (live_complete && prev_complete) begin
+        fail($sformatf("%s: both streams sent every beat and no frame pair formed", what));
+        dump_status();
+        finish_run();
+      end
+      repeat (64)
+        @(posedge clk_core);
+    end
+    if (progress[31:16] !== 16'(number))
+      fail($sformatf("%s: PROGRESS %h, expected frame %0d", what, progress, number));
+    else
+      note($sformatf("%s: frame %0d is being processed", what, number));
+  endtask
+
+  // After a video reset, both streams offer the end of a frame and then the case's frames with no idle beat,
+  // the previous stream 400 to 800 beats behind the live one, so each live frame must pair with its previous
+  // frame. Then a live start of frame taken straight after the frames while the previous stream starts its next
+  // frame without sof. The live frame never pairs, so the abort leaves the frame number alone. Last, the live
+  // stream runs 8 to 63 beats ahead and a video reset comes 0 to 2 core cycles after its start of frame 0 is
+  // taken, before the previous one is. Previous frame 0 must be given up and live frame 1 must pair with previous
+  // frame 1 as frame 2.
   task automatic test_back_to_back();
     int          frames [$];
     logic [31:0] count_before;
-    logic [31:0] progress;
+    int          tail;
+    int          lag;
+    int          cycles;
+    longint      start;
+    longint      prev_start;
 
-    run_all_frames("back_to_back");
+    load("back_to_back");
+    bring_up();
+    tail = random_range(2000, 4000);
+    lag = random_range(400, 800);
+    assert_reset(1'b0, 1'b1, now_ps() + 1000 + random_range(0, 20000));
+    wait_release();
+    note($sformatf("video reset, then %0d live and %0d previous beats from the end of a frame before frame 0",
+                   tail, tail + lag));
+    for (int f = 0; f < frame_total; f++) begin
+      expect_frame(f, f);
+      frames.push_back(f);
+    end
+    play(frames, 1'b1, tail, tail + lag);
+    wait_pair(0, "frames 400 to 800 beats apart");
+    wait_verdicts(frame_total);
     while (!live_complete || !prev_complete)
       @(posedge clk_video);
     u_axi.lock();
@@ -1113,23 +1172,35 @@ module ofm_tb;
     reg_write(ADDR_IRQ_STATUS, 32'h04);
     u_axi.unlock();
 
-    // The next pair is frame 2
-    frames = {0};
-    play(frames);
-    forever begin
-      u_axi.lock();
-      reg_read(ADDR_PROGRESS, progress);
-      u_axi.unlock();
-      if (progress[13] === 1'b1)
-        break;
-      repeat (64)
-        @(posedge clk_core);
-    end
-    if (progress[31:16] !== 16'd2)
-      fail($sformatf("PROGRESS %h after the unpaired live frame, expected frame 2", progress));
-    else
-      note("unpaired live frame left the frame number alone");
-    stop_streams(1'b0);
+    // Start the previous stream a few beats behind the live one
+    lag = random_range(8, 63);
+    cycles = random_range(0, 2);
+    frames = {0, 1};
+    expect_frame(1, 2);
+    live_complete = 1'b0;
+    prev_complete = 1'b0;
+    start = u_live.accepted;
+    prev_start = u_prev.accepted;
+    fork
+      play_stream(1'b1, frames, 1'b0);
+      begin
+        while (u_live.accepted < start + lag)
+          @(posedge clk_video);
+        play_stream(1'b0, frames, 1'b0);
+      end
+    join_none
+
+    // Reset the video side right after the live start of frame is taken
+    while (u_live.accepted == start)
+      @(u_live.taken);
+    assert_reset(1'b0, 1'b1, now_ps() + 20 + cycles * 2 * core_half_ps);
+    note($sformatf("video reset %0d core cycles after the live start of frame, the previous stream %0d beats behind",
+                   cycles, lag));
+    if (u_prev.accepted != prev_start)
+      fail("the previous start of frame was taken before the video reset");
+    wait_release();
+    wait_pair(2, "reset between the start-of-frame beats");
+    wait_verdicts(frame_total + 1);
   endtask
 
   // Sustained workload: longest block time against the time measured from outside
@@ -1336,6 +1407,9 @@ module ofm_tb;
     u_axi.unlock();
     note("high word captured across the half swap");
     wait_verdicts(2);
+    while (!live_complete || !prev_complete)
+      @(posedge clk_video);
+    sof_with_eol(1, "previous sof with eol after a whole frame");
   endtask
 
   // Expectation of frame f from the case's block results, the written registers and the sample, by the
@@ -1587,6 +1661,9 @@ module ofm_tb;
     reset_sweep(1'b1, 1'b0, 16, "core reset");
     expect_frame(0, 0);
     wait_verdicts(1);
+    while (!live_complete || !prev_complete)
+      @(posedge clk_video);
+    sof_with_eol(0, "live sof with eol after a whole frame");
   endtask
 
   // Video reset alone: sweep with registers kept, a whole frame of the untextured scene, then an abort that
@@ -2070,6 +2147,11 @@ module ofm_tb;
     stop_streams(1'b0);
     repeat (60)
       @(posedge clk_core);
+    check_stream_error(status, aborts, count_before, what);
+  endtask
+
+  // Check and clear a recorded stream error
+  task automatic check_stream_error(logic [1:0] status, int aborts, logic [31:0] count_before, string what);
     if (sts_stream_error !== 1'b1)
       fail({what, ": sts_stream_error low after a stream error"});
     u_axi.lock();
@@ -2090,6 +2172,47 @@ module ofm_tb;
     note({what, " recorded and cleared"});
   endtask
 
+  // A start of frame with eol on one stream, offered after the other stream's start of frame, then 599 more
+  // beats on each. It is a stream error, so the frame begun on the other stream is aborted and no pair forms.
+  task automatic sof_with_eol(int stream, string what);
+    logic [31:0] count_before;
+    logic [31:0] progress_before;
+    logic [31:0] progress;
+
+    u_axi.lock();
+    reg_read(ADDR_FRAME_COUNT, count_before);
+    reg_read(ADDR_PROGRESS, progress_before);
+    u_axi.unlock();
+    fork
+      begin
+        if (stream == 0)
+          u_prev.send(0, 0, 600);
+        else
+          u_live.send(0, 0, 600);
+      end
+      begin
+        repeat (40)
+          @(posedge clk_core);
+        if (stream == 0)
+          u_live.send(0, 0, 600, 1'b0, INJECT_EXTRA_EOL, 0);
+        else
+          u_prev.send(0, 0, 600, 1'b0, INJECT_EXTRA_EOL, 0);
+      end
+    join
+    stop_streams(1'b0);
+    repeat (60)
+      @(posedge clk_core);
+
+    // Check that no frame is being processed
+    u_axi.lock();
+    reg_read(ADDR_PROGRESS, progress);
+    u_axi.unlock();
+    if (progress[13] !== 1'b0 || progress[31:16] !== progress_before[31:16])
+      fail($sformatf("%s: PROGRESS %h, expected no frame processed and frame number %0d", what, progress,
+                     progress_before[31:16]));
+    check_stream_error(stream == 0 ? 2'b01 : 2'b10, 1, count_before, what);
+  endtask
+
   // Stream errors around a whole frame with random gaps on both streams
   task automatic test_streams();
     int          frames [$];
@@ -2098,6 +2221,8 @@ module ofm_tb;
 
     load("healthy_100kmh");
     bring_up();
+    sof_with_eol(0, "live sof with eol after the reset");
+    sof_with_eol(1, "previous sof with eol while hunting");
     stream_error(0, INJECT_EXTRA_EOL, 5, 2'b01, 1, "live eol at beat 5");
     stream_error(1, INJECT_NO_EOL, ROW_BEATS - 1, 2'b10, 1, "previous eol missing at the end of row 0");
 
@@ -2161,6 +2286,77 @@ module ofm_tb;
                     $sformatf("frame %0d with a stale sample, region %0d", v - 1, r));
       u_axi.unlock();
     end
+  endtask
+
+  // SAMPLE_STALE 15: one sample, then 16 frames, each aborted by a video reset in block row 0, then a whole frame
+  // in which every block must be unchecked, since the sample has served its 15 frames
+  task automatic test_stale_limit();
+    int          frames [$];
+    string       problem;
+    string       name;
+    logic [63:0] sample;
+    logic [31:0] progress;
+    logic [31:0] data;
+    int          checked;
+
+    load("healthy_100kmh");
+    problem = load_blocks("healthy_100kmh", 0);
+    if (problem != "") begin
+      fail({"test case not readable: ", problem});
+      finish_run();
+    end
+    bring_up();
+    resend_samples = 1'b0;
+    u_axi.lock();
+    reg_write(ADDR_SAMPLE_STALE, 32'd15);
+    u_axi.unlock();
+
+    // Count the blocks that the sample would check, then expect none checked
+    sample = case_sample_now();
+    name = frame_case[0];
+    expect_from_blocks(0, 1'b1, sample[15:0], sample[31:16]);
+    checked = 0;
+    for (int r = 0; r < 12; r++)
+      checked += int'(expect_value[0][3 + 2 * r][8:0]) + int'(expect_value[0][3 + 2 * r][24:16]);
+    if (checked == 0)
+      fail("the sample checks no block of the frame, so its expiry cannot show");
+    frame_case[0] = name;
+    expect_from_blocks(0, 1'b0, 16'd0, 16'd0);
+    note($sformatf("the sample would check %0d blocks", checked));
+
+    // Abort 16 frames once their search has begun
+    frames = {0};
+    for (int k = 1; k <= 16; k++) begin
+      play(frames);
+      do begin
+        repeat (64)
+          @(posedge clk_core);
+        u_axi.lock();
+        reg_read(ADDR_PROGRESS, progress);
+        u_axi.unlock();
+      end while (progress[13] !== 1'b1 || progress[31:16] !== 16'(k - 1)
+                 || (progress[12:7] == 6'd0 && progress[6:0] < 7'd10));
+      assert_reset(1'b0, 1'b1, now_ps() + 1000 + random_range(0, 20000));
+      stop_streams(1'b0);
+      wait_release();
+      repeat (8)
+        @(posedge clk_core);
+      u_axi.lock();
+      reg_read(ADDR_SAMPLE_STATUS, data);
+      u_axi.unlock();
+      if (int'(data[27:24]) != (k < 15 ? k : 15))
+        fail($sformatf("SAMPLE_STATUS %h after %0d aborted frames, expected an age of %0d", data, k,
+                       k < 15 ? k : 15));
+    end
+    u_axi.lock();
+    check_reg(ADDR_FRAME_COUNT, {16'd16, 16'd0}, 32'hFFFF_FFFF, "after 16 aborted frames");
+    u_axi.unlock();
+    note("16 frames aborted in block row 0, sample age 15");
+
+    // The next frame has no usable sample
+    expect_frame(0, 16);
+    play(frames);
+    wait_verdicts(1);
   endtask
 
   // Set the region counts of VOTE_THRESHOLDS for the next frame, 0 for a flag to raise and 15 for one not to
@@ -2285,7 +2481,7 @@ module ofm_tb;
       "frozen":       begin watchdog_ns = 14.0e6; run_one_frame("frozen");          end
       "untextured":   begin watchdog_ns = 14.0e6; run_one_frame("untextured");      end
       "misaligned":   begin watchdog_ns = 24.0e6; test_misaligned();                end
-      "back_to_back": begin watchdog_ns = 24.0e6; test_back_to_back();              end
+      "back_to_back": begin watchdog_ns = 36.0e6; test_back_to_back();              end
       "reset_core":   begin watchdog_ns = 18.0e6; test_reset_core();                end
       "reset_video":  begin watchdog_ns = 20.0e6; test_reset_video();               end
       "reset_both":   begin watchdog_ns = 18.0e6; test_reset_both();                end
@@ -2293,6 +2489,7 @@ module ofm_tb;
       "samples":      begin watchdog_ns = 1.0e6;  test_samples();                   end
       "streams":      begin watchdog_ns = 18.0e6; test_streams();                   end
       "stale":        begin watchdog_ns = 45.0e6; test_stale();                     end
+      "stale_limit":  begin watchdog_ns = 16.0e6; test_stale_limit();               end
       "classes":      begin watchdog_ns = 14.0e6; test_classes();                   end
       "confirm":      begin watchdog_ns = 56.0e6; test_confirm();                   end
       "all_frames": begin
