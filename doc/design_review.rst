@@ -108,8 +108,12 @@ Second review
    * - A reset between the two start-of-frame beats pairs live frame N+2 with previous
        frame N from then on.
      - medium
-     - A stream that holds its start of frame while the other delivers more than a row
-       drops the held frame, and the search for a start of frame begins again.
+     - A start of frame that arrives first is taken, and its frame goes on into the line
+       buffer alone without stalling its stream. If the other stream drops more than
+       5,120 beats (16 rows, the offset that the streams may have) before its own start of
+       frame, the frame started alone is given up and its stream looks for its next start
+       of frame. A frame is 115,200 beats, so frame ``N+2`` never pairs with frame ``N``,
+       and streams with no idle beat pair again by the next frame.
      - ``+test=reset_both``.
    * - At highway speed the unchecked class hides frozen or untextured video in the lower
        regions.
@@ -310,9 +314,9 @@ and 98.3% of branches.
        3, 23 outliers of 23 counted blocks, share 15).
      - Run M1: both mutants fail ``+test=classes``, since ``REGION_VERDICT_B`` reads
        0x00060000 against the expected 0x000E0000.
-   * - Mutant 93: ``u_line_writer.video_was_up_q`` stuck at 1 (``ofm_line_writer.sv``
-       line 337). The abort request lasts as long as the video reset instead of one
-       cycle, so the search flushes only after the reset ends, and a frame stays in
+   * - Mutant 93: ``u_line_writer.video_was_up_q`` stuck at 1 (``ofm_line_writer.sv``).
+       The abort request lasts as long as the video reset instead of one cycle, so the
+       search flushes only after the reset ends, and a frame stays in
        processing through a video reset longer than the 350 core cycles that the abort
        may take. Every reset of the bench had the minimum length of 170 ns.
      - low
@@ -444,9 +448,7 @@ open.
      - With the option, each of ``flt_*`` and ``STATUS`` bits 0 to 2 is set only when the
        verdict and the last verdict before it since the core reset both raise the flag.
        ``IRQ_STATUS`` bit 1, the verdict registers and the log stay raw, so software sees
-       a first raise at once. The option's default is the released function, so the
-       released levels synthesize to the netlist of release 1.4 (commit 88b71f7), which
-       ``make released-function`` proves equal to the present RTL without the option.
+       a first raise at once. The option's default is the function of the other levels.
      - The reference model's tests of the option (a single raise, two in a row, raise,
        clear and raise, an abort between two raises, a core reset, a region count of 0),
        which fail when the model's rule is broken (``--inject single-verdict``). The
@@ -484,3 +486,53 @@ lane, about 170 um\ :sup:`2`, holds one spare flop and five gates with their tie
 the whole block is about 6,450 um\ :sup:`2`, about 4.4 times the pocket's set, and the
 5,000 um\ :sup:`2` beyond the pocket add about 0.1 point to the 52% starting utilization
 of the 4.88 mm\ :sup:`2` core unless the outline counts them.
+
+Faults found at the ports (release 1.6)
+---------------------------------------
+
+Three faults of the line writer and the flow predictor were found at the ports of every
+level, with and without ``OFM_CONFIRM_FAULTS``. Each is mended where it arises, and each
+row's test fails on the RTL before the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - After a reset, with streams that have no idle beat, frame pairing never resumes. A
+       start of frame was held, stalling its stream, while the other stream dropped beats,
+       and it was dropped at the other's 321st beat. An offset of more than 320 beats
+       never paired, and a hold that ended in a drop delayed its stream by the whole wait,
+       so the next starts of frame were again too far apart. No verdict came again.
+     - high
+     - The first start of frame is taken and its frame goes on into the line buffer alone,
+       so its stream is not stalled. The allowed offset is 16 rows (5,120 beats), one
+       number for the streams and the pairing rule (interface, Video streams and Frame
+       pairing and aborts).
+     - ``+test=back_to_back``: streams 400 to 800 beats apart after a video reset, where
+       each live frame must pair with its own previous frame and give the model's verdict,
+       and a video reset 0 to 2 core cycles after the live start of frame 0 with the
+       streams 8 to 63 beats apart, where live frame 1 must pair with previous frame 1.
+       Before the mend no pair formed in either case.
+   * - With ``SAMPLE_STALE`` at 15 a sample never goes stale. The age saturates at 15, so
+       the test "age at most ``SAMPLE_STALE``" always held, and the last good sample was
+       used for ever.
+     - medium
+     - A sample is unusable once the saturated age reads 15 before the frame start, so it
+       serves ``SAMPLE_STALE`` frames for every setting. ``SAMPLE_STATUS`` bits 27:24
+       still saturate at 15.
+     - ``+test=stale_limit``: ``SAMPLE_STALE`` at 15, one sample and 16 aborted frames,
+       then a whole frame in which every block must be unchecked. Before the mend its
+       region tallies and votes counted the sample's classes.
+   * - A start of frame that also carries ``eol`` is not a stream error. Between frames
+       only a missing ``sof`` was checked, and while hunting no beat was checked, so the
+       beat started and paired a frame.
+     - medium
+     - ``eol`` on a start of frame is a stream error between frames and while hunting, so
+       the beat is dropped and aborts as any stream error does.
+     - ``+test=streams`` on each stream after a reset, ``+test=reset_core`` (live) and
+       ``+test=misaligned`` (previous) after a whole frame. Before the mend none of them
+       saw a stream error.

@@ -462,8 +462,10 @@ timing models carry: 2.47 ns from ``clk_core`` to the registers and macros at th
 corner, with 0.43 ns of skew over gated and ungated registers alike, in both revisions
 (``make clock-check`` on R10 and ``make clock-check-eco`` on E4).
 
-Both resets may be asserted asynchronously for at least 170 ns. Their release is
-synchronized inside the block in each clock domain that they reset.
+Both clocks must run while a reset pin is low. Each pin reaches every clock domain that it
+resets through a two-flop synchronizer, so each domain enters and leaves reset on edges of
+its own clock, and a reset pulse with a clock stopped does nothing in that domain. Hold both
+resets low until both clocks run, and then for at least 170 ns.
 
 Scan
 ----

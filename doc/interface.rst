@@ -131,9 +131,11 @@ frame is 360 rows of 320 beats (640 pixels). ``sof`` is high on the first beat o
 only, and ``eol`` on the 320th beat of every row only. Frames may follow each other with no
 idle beat in between, and valid may drop at any beat. The two streams carry the same frame
 geometry, and the previous-frame stream is expected to deliver row ``y`` of frame ``N-1``
-about when the live stream delivers row ``y`` of frame ``N``. The block buffers the two
-streams independently, so each may run ahead of the other by up to the free line-buffer
-space, and ready drops on either stream when its buffer is full.
+about when the live stream delivers row ``y`` of frame ``N``. Either stream may lead the
+other by up to 16 rows (5,120 beats). After one stream's start of frame, the other stream
+must therefore deliver at most 5,120 beats before its own start of frame. The block
+buffers the two streams independently, and ready drops on a stream when its line buffer
+is full.
 
 A beat that breaks these rules is a stream error. The block then records the stream in
 ``STREAM_STATUS``, aborts the frame in progress and waits for a new start of frame on both
@@ -238,7 +240,8 @@ write changes. W1C bits are cleared by writing 1.
      - RO
      - 0
      - 6:0 block column being searched, 12:7 block row, 13 a frame is being processed,
-       31:16 its frame number; bits 12:0 keep the last block searched while bit 13 is low
+       31:16 its frame number, or while bit 13 is low the number that the next frame
+       will take; bits 12:0 keep the last block searched while bit 13 is low
    * - 0x01C
      - ``STREAM_STATUS``
      - W1C
@@ -477,27 +480,43 @@ Requests that meet
        pending sample when a frame's processing starts, so it is used from the next frame.
    * - Calibration write during a frame
      - It takes effect when the next frame's processing starts.
+   * - Vehicle sample, or write of a register that frames latch, in the cycle in which a
+       frame's processing starts
+     - That frame may use the old or the new value. The next frame uses the new one.
 
 Frame pairing and aborts
 ------------------------
 
+With frames back to back, each stream's start of frame is taken as it arrives, and the
+live and previous frames pair once both have started.
+
 After a reset, a stream error or a video reset the block drops beats on each stream until
-that stream offers a start of frame, and holds that beat without accepting it until the
-other stream offers its start of frame too. Both frames then start together. If one stream
-holds its start of frame while the other accepts more than 320 beats without a start of
-frame, the held frame is dropped as well and the search starts again on both streams. The
-held start of frame is dropped as the other stream's 321st beat is accepted. A beat that
-breaks the stream rules is itself dropped, so an erroneous ``sof`` never starts a frame. This
-keeps a reset between the two start-of-frame beats from pairing live frame ``N+2`` with
-previous frame ``N``.
+that stream offers a start of frame. A start of frame that arrives first is taken once the
+search is ready (see Resets), and its frame goes on into its line buffer alone, without
+stalling its stream. The two frames pair when the other stream's start of frame is taken,
+which may be in the same cycle. If the other stream drops more than 5,120 beats (16 rows,
+the offset that Video streams allows) before its own start of frame, the frame started
+alone is given up as the 5,121st beat is dropped, and its stream again drops beats until
+its next start of frame. A frame is 115,200 beats, so a reset between the two
+start-of-frame beats never pairs live frame ``N+2`` with previous frame ``N``. A beat that
+breaks the stream rules is itself dropped, and an erroneous ``sof`` never starts or pairs
+a frame.
 
 An abort (a stream error or a video reset) ends every frame that has no verdict yet: the
-frame being searched and the frame being received. The search stops at the end of the
-current block, the log half being written is emptied, ``FRAME_COUNT`` bits 31:16 count one
-abort, and no verdict is given, so ``flt_*`` keep the previous verdict. With the build
-option the abort neither confirms nor clears a flag (Confirmed fault flags). The line
-buffers are then empty, and the writer and the scheduler both restart at block row 0
-before the next pair of start-of-frame beats is accepted.
+frame being searched and the frame being received. An error in block rows 0 to 3 of the
+next frame may end the frame being searched or follow its verdict. From block row 4 on it
+follows the verdict. The search stops at the end of the current block, the log half being
+written is emptied, ``FRAME_COUNT`` bits 31:16 count one abort when it ends a frame, and
+no verdict is given, so ``flt_*`` keep the previous verdict. An abort with no frame begun
+is not counted, and a frame that runs alone counts as begun. With the build option the
+abort neither confirms nor clears a flag (Confirmed fault flags). The line buffers are
+then empty, and the writer and the scheduler both restart at block row 0 before the next
+start of frame is taken.
+
+When a beat of one stream breaks the rules, a beat of the other stream that reaches the
+block with it may be checked in the frame that the error ends or after the abort, and
+this order is free. If both beats are errors, both bits of ``STREAM_STATUS`` may be set,
+with one abort.
 
 Resets
 ------
@@ -527,11 +546,17 @@ must run while a reset pin is low. In scan mode the synchronizers are bypassed.
 
 170 ns covers 20 cycles of ``clk_core`` and 12.6 cycles of ``clk_video``: the
 synchronizers of both domains and the Gray pointers crossing back. The flush of the
-search that an abort needs does not lengthen the reset. It delays only the next
-start-of-frame pair, which the writer accepts once the search has finished its block and
-flushed, at most 350 core cycles after the abort. While either
-reset is applied or its synchronizers have not yet released it, ``vid_*_ready`` stay low,
-and they rise only after the core side of each FIFO is out of reset. ``vm_ready``,
+search that an abort needs does not lengthen the reset. It delays only the next start of
+frame, which the writer takes once the search has finished its block and flushed, at most
+350 core cycles after the abort.
+
+``vid_*_ready`` drop at the second ``clk_video`` edge after either reset pin falls, so
+beats still transfer on the first two edges. They stay low while either reset is applied
+and rise only after the core side of each FIFO is out of reset. After ``rst_core_n``
+falls, ``vm_ready`` drops at the second ``clk_core`` edge, and ``axi_awready``,
+``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` clear at the third.
+Each of these comes one edge later when a synchronizer's first stage resolves late. A
+beat, sample or transfer taken before then is lost with the reset. ``vm_ready``,
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while the core is in reset. A
 transfer offered in the first cycle after a reset pin rises waits until the block leaves
 reset and is then accepted normally.

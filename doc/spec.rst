@@ -146,9 +146,16 @@ Stream checks
 
 The writer counts beats and rows of each stream. A beat with ``sof`` anywhere but the
 first beat of a frame, a missing or misplaced ``eol``, or a first beat of a frame without
-``sof`` is a stream error. The writer then sets the stream's bit in ``STREAM_STATUS``,
-aborts the frames in progress (interface, Frame pairing and aborts) and looks for the next
-start of frame on both streams.
+``sof`` is a stream error. A start of frame with ``eol`` is one too, also while the writer
+looks for a start of frame. The writer then drops the beat, sets the stream's bit in
+``STREAM_STATUS``, aborts the frames in progress (interface, Frame pairing and aborts) and
+looks for the next start of frame on both streams.
+
+A start of frame found while the writer looks for one is taken, and its frame is written
+alone until the other stream's start of frame pairs with it (interface, Frame pairing and
+aborts). A 13-bit lead counter counts the beats that the other stream drops meanwhile, up
+to the limit that the interface gives. When the frame written alone is given up, its
+stream's counts of beats, rows and block rows return to 0.
 
 Block search
 ------------
@@ -258,9 +265,10 @@ Both quotients are 0 when ``den`` is 0, which happens only with ``fh`` and ``dis
 
 The sample's age counts the frames whose processing started since the last good sample:
 a good sample clears it, and each start of a frame's processing adds one, saturating at
-15. The sample is usable for a frame when a good sample has been received since reset and
-the age, counted with that frame's start, is at most ``SAMPLE_STALE``. A sample therefore
-serves ``SAMPLE_STALE`` frames, and a ``SAMPLE_STALE`` of 0 makes every block unchecked.
+15. The sample is usable for a frame when a good sample has been received since reset, the
+age before that frame's start is below 15, and the age counted with that frame's start is
+at most ``SAMPLE_STALE``. A sample therefore serves ``SAMPLE_STALE`` frames for every
+setting from 0 to 15, and a ``SAMPLE_STALE`` of 0 makes every block unchecked.
 The age is in ``SAMPLE_STATUS`` bits 27:24.
 
 Block classes
@@ -431,8 +439,8 @@ Clock gating
 
 Every group of registers that loads rarely is clocked through a data clock gate, an
 ``ofm_clock_gate`` wrapper on ``sg13g2_slgcp_1``. The gate's enable is exactly the load
-condition that the group's registers had as enables in release 1.1, so they load on the
-same cycles. Where the registers have an asynchronous reset, the enable also holds while
+condition of the group's registers, so they load on the same cycles as with an enable.
+Where the registers have an asynchronous reset, the enable also holds while
 that reset is low, so that they see clock edges in reset. The test enable is
 ``scan_mode``, so every gate passes the clock in scan mode. A gated register takes
 data from ungated registers of the same clock edge. That is a hold relation between two
@@ -479,12 +487,19 @@ layout gives each group of at most 8 of its registers a copy of the gate beside 
      - a head load
      - 12.2%
      - 7, beside their FIFO's reader
-   * - line-writer beat, line and hold counters
-     - 6
-     - 10, 9 and 10 a stream
-     - a beat taken or a flush; a row end or a flush; a held start of frame
-     - 12.2%, 0.04%, 0.0001%
-     - 12, between the lane and upper bands
+   * - line-writer beat and line counters
+     - 4
+     - 10 and 9 a stream
+     - a beat taken, a frame given up or a flush; a row end, a frame given up or a flush
+     - 12.2%, 0.04%
+     - 8, between the lane and upper bands
+   * - line-writer lead counter
+     - 1
+     - 14 (run R11)
+     - a start of frame taken while the writer looks for one, or a beat of the other
+       stream dropped while a frame is written alone
+     - 0.0001% (run G2)
+     - 2, between the lane and upper bands
    * - line-writer packing
      - 6
      - 16 each
@@ -807,8 +822,12 @@ report, a review or a failing test, and that reason is recorded in the design re
 Release 1.5 changes the RTL once more, for the confirmed fault flags (Confirmed fault
 flags). The reason is a change of function that the chip asks for, because a single
 disturbed frame trips the safety manager. The change sits behind a build option whose
-default is the released function, so that the released levels keep their function and
-their netlist. Built without the option, the RTL synthesizes to the same netlist as
-release 1.4 (commit 88b71f7), which ``make released-function`` proves equal to the present
-RTL without the option. The design review
-records the change (Confirmed fault flags).
+default is the function of the other levels. The design review records the change
+(Confirmed fault flags).
+
+Release 1.6 mends three faults that were found at the ports of every level: frame pairing
+that did not resume after a reset when the streams have no idle beat, a sample that never
+went stale with ``SAMPLE_STALE`` at 15, and a start of frame with ``eol`` that was not a
+stream error. The mend is in the line writer and the flow predictor, which every level
+shares, so every level is laid out again. The design review records the faults (Faults
+found at the ports).

@@ -44,7 +44,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 scheme = "reset"
 from = ["rst_core_n", "rst_video_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each domain that they reset"
+reason = "each reset pin enters every clock domain that it resets through a two-flop synchronizer, which asserts and releases the domain's reset on its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
