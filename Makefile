@@ -538,20 +538,24 @@ early-135: $(PLACED_135_DEF)
 clock-check-135: $(L135_RESULTS)/6_final.gds scripts/clock_tree.tcl
 	$(CLOCK_CHECK_135_RUN) | grep clock_tree:
 
-# The pin plan against the ECO revision's routed layout
-# The committed plan must equal the pin table written afresh from the ECO revision's DEF, and a copy with one
-# pin moved by a pitch must differ.
+# The pin plans against the integration notes and the ECO revision's routed layout
+# The base's plan must equal the one written afresh from the notes' table of the base revision. The 135 MHz
+# level's plan must equal the pin table written afresh from the ECO revision's DEF, and a copy with one pin
+# moved by a pitch must differ.
+BASE_PIN_PLAN := flow/pin_plan.csv
 PIN_PLAN := flow/l135/pin_plan.csv
 PIN_PLAN_DIR := $(BUILD)/pin_plan
 
-pin-plan-check: $(ECO_RESULTS)/6_final.def scripts/pin_order.py $(PIN_PLAN)
+pin-plan-check: $(ECO_RESULTS)/6_final.def scripts/pin_order.py scripts/pin_table.py doc/integration.rst $(PIN_PLAN) $(BASE_PIN_PLAN)
 	rm -rf $(PIN_PLAN_DIR)
 	mkdir -p $(PIN_PLAN_DIR)
+	python3 scripts/pin_table.py plan base doc/integration.rst $(PIN_PLAN_DIR)/base.csv
+	cmp $(BASE_PIN_PLAN) $(PIN_PLAN_DIR)/base.csv || { echo "pin-plan-check: FAIL $(BASE_PIN_PLAN) differs from the notes"; exit 1; }
 	python3 scripts/pin_order.py $< $(PIN_PLAN_DIR)/eco.csv
 	cmp $(PIN_PLAN) $(PIN_PLAN_DIR)/eco.csv || { echo "pin-plan-check: FAIL $(PIN_PLAN) differs from the ECO revision's pins"; exit 1; }
 	awk -F, -v OFS=, '$$1 == "vm_valid" {$$5 = sprintf("%.3f", $$5 + 1.92)} {print}' $(PIN_PLAN) > $(PIN_PLAN_DIR)/moved.csv
 	! cmp -s $(PIN_PLAN_DIR)/moved.csv $(PIN_PLAN_DIR)/eco.csv
-	@echo "pin-plan-check: the plan equals the ECO revision's pins, and a copy with vm_valid moved differs"
+	@echo "pin-plan-check: the base's plan equals the notes, the level's plan equals the ECO revision's pins, and a copy with vm_valid moved differs"
 
 # The level's abstract against the ECO revision's
 # Every signal pin of the 135 MHz level's abstract must have the ECO revision's name, direction, layer and

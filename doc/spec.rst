@@ -664,7 +664,9 @@ spare cells.
 Video pins, with ``clk_video`` and ``rst_video_n``, are on the west edge, AXI pins on the
 north edge east of row D's macros, and the vehicle-motion and fault pins at the southern
 end of the east edge. ``clk_core``, ``rst_core_n`` and the scan pins are at the southwest
-corner. Every port has a buffer beside its pin. Signals use Metal1 to Metal5. The grid uses Metal1
+corner. Each pin is placed in the floorplan at the place that the integration notes give
+it (``flow/pin_plan.csv``, written from the notes' table), so a new layout keeps every pin.
+Every port has a buffer beside its pin. Signals use Metal1 to Metal5. The grid uses Metal1
 rails and Metal5 and TopMetal1 straps, with Metal5 straps across every bank's Metal4
 supply pins, and its block pins are on TopMetal1. TopMetal2 belongs to the chip.
 

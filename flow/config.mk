@@ -48,9 +48,11 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/guides.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Signal pins on Metal2 to Metal5 (TopMetal1 carries the supply pins)
-export IO_PLACER_H = Metal3 Metal5
-export IO_PLACER_V = Metal2 Metal4
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# Every pin keeps the place that the integration notes give it. The plan (flow/pin_plan.csv) is written
+# from the notes' table of the base revision by scripts/pin_table.py, and make pin-plan-check writes it
+# again and compares.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pin_plan.tcl
+export PIN_PLAN = $(FLOW_DIR)/pin_plan.csv
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -61,7 +63,7 @@ export GPL_TIMING_DRIVEN = 0
 # Buffer every port, so that the wire to the chip's driver or load ends on a buffer
 # beside the pin.
 export DONT_BUFFER_PORTS = 0
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/finish.tcl
 
 # Clock tree

@@ -18,10 +18,9 @@ export DIE_AREA = 0 0 2726.40 1825.74
 export CORE_AREA = 10.08 11.34 2716.32 1814.40
 
 # Pins from the ECO revision's pin table (flow/l135/pin_plan.csv, written by scripts/pin_order.py from that
-# revision's routed DEF; make pin-plan-check writes it again and compares), placed in the floorplan
-export FOOTPRINT_TCL = $(LEVEL_DIR)/pin_plan.tcl
+# revision's routed DEF; make pin-plan-check writes it again and compares), placed in the floorplan as
+# the base's are
 export PIN_PLAN = $(LEVEL_DIR)/pin_plan.csv
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/first_place.tcl
 
 # Input diodes, then the trunk
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl

@@ -2,6 +2,7 @@
 """Pin tables of the integration notes against a revision's delivered abstract (LEF).
 
 write: print the table of one revision from its LEF, as reStructuredText, for the integration notes.
+plan: write the pin plan that the flow places a revision's pins from, as CSV, from the notes' table.
 check: compare the notes' table of one revision with its LEF. Every signal pin of the abstract must stand in
 the table once, with its direction, edge, layer, centre along the edge and width, and the table may name no
 other pin. Any difference, an unparsed row or a missing table fails.
@@ -135,6 +136,19 @@ def read_notes(path, revision):
     return rows
 
 
+def write_plan(rows, path):
+    """Write the rows as the flow's pin plan, round the die anticlockwise from the southwest corner."""
+    edges = ["south", "east", "north", "west"]
+    order = sorted(rows.items(), key=lambda item: (edges.index(item[1][1]),
+                                                   item[1][3] if edges.index(item[1][1]) < 2 else -item[1][3],
+                                                   item[0]))
+    with open(path, "w") as plan:
+        plan.write("name,direction,edge,layer,position_um,width_um\n")
+        for name, (direction, edge, layer, centre, width) in order:
+            plan.write(f"{name},{direction},{edge},{layer},{centre:.3f},{width:.3f}\n")
+    print(f"pin_table: {len(order)} pins written to {path}")
+
+
 def compare(revision, rows, pins):
     """Return a line for each difference between the notes' rows and the abstract's pins."""
     faults = []
@@ -163,12 +177,19 @@ def main():
     check.add_argument("revision")
     check.add_argument("notes")
     check.add_argument("lef")
+    plan = commands.add_parser("plan", help="write the flow's pin plan of a revision from the notes' table")
+    plan.add_argument("revision")
+    plan.add_argument("notes")
+    plan.add_argument("csv_file")
     arguments = parser.parse_args()
 
     try:
         if arguments.command == "write":
             _, pins = read_lef(arguments.lef)
             sys.stdout.write(write_table(arguments.revision, pins, arguments.lef))
+            return 0
+        if arguments.command == "plan":
+            write_plan(read_notes(arguments.notes, arguments.revision), arguments.csv_file)
             return 0
         _, pins = read_lef(arguments.lef)
         rows = read_notes(arguments.notes, arguments.revision)

@@ -1,9 +1,7 @@
-# Pins of the 135 MHz level from the ECO revision's pin plan
+# Pins from a pin plan
 
-# The level drops into the ECO revision's slot, so every signal pin takes that revision's edge, layer,
-# centre and width, with the flow's pin depth of 0.72 um. The plan (PIN_PLAN) is the ECO revision's pin
-# table, written by scripts/pin_order.py from its routed DEF. The pins are placed in the floorplan and
-# fixed, so the flow's pin placer does not run.
+# Every signal pin takes the plan's edge, layer, centre and width, with the flow's pin depth of 0.72 um.
+# The pins are placed in the floorplan and fixed, so the flow's pin placer does not run.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
