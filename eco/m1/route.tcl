@@ -57,6 +57,13 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_route_congestion.rp
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal3 \
   -output_drc $::env(REPORTS_DIR)/6_0_route_drc.rpt -verbose 1
 
+# Break long new wires that reach one small spare gate with a bridge on the layer above, then route again
+# A vertical run of Metal2 from the held wire down to a spare gate can exceed the cumulative antenna
+# ratio before Metal3 joins the other loads, and no diode may be added in metal alone.
+repair_antennas -jumper_only
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal3 \
+  -output_drc $::env(REPORTS_DIR)/6_0_route_drc.rpt -verbose 1
+
 # Check what the router left
 # The scratch layout leaves the extended nets' other pins off the nets, so the held wiring that lands on
 # them counts as shorts and small shapes there. Any violation on another net, or on no extended net, fails.
