@@ -54,7 +54,8 @@ synth: $(SYNTH_NETLIST)
 FLOW_CONFIG ?= flow/config.mk
 FLOW_WORK := $(abspath $(BUILD))/orfs
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
-FLOW_INPUTS = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(wildcard flow/*.tcl) constraints/func.sdc constraints/shift.sdc
+FLOW_INPUTS = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(wildcard flow/*.tcl) flow/pin_plan.csv constraints/func.sdc constraints/shift.sdc \
+  tools/routed_repair.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(FLOW_WORK) \
