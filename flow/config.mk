@@ -65,6 +65,11 @@ export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/finish.tcl
+# Repair slew and capacitance with 20% of each limit in hand. Sign-off's slow corner takes 1.12 times
+# the extracted capacitance, and a 3 mm scan_mode net repaired without margin came out 6.5% over its
+# slew limit there.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 # The trunk script places the trunk and gives the tree builder the nets below its taps.
