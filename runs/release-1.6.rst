@@ -1,0 +1,155 @@
+Release 1.6: three faults mended, every level laid out again (R11 to R13, E5, L15, M3, S33 to S41)
+==================================================================================================
+
+Three faults were found at the ports of every level, in the line writer and the flow
+predictor. They are mended in the RTL (commit a618544), each with a test of the bench that
+fails before the mend (commit c1cb46c), and every level is laid out again from the mended
+RTL by its committed flow.
+
+The faults
+----------
+
+Frame pairing. A start of frame found while hunting was held at the FIFO head, which
+stalled its stream, while the other stream's dropped beats were counted, and the held beat
+was dropped at the 321st. Two things followed. An offset of more than 320 beats between the
+streams never paired, and a hold that ended in a drop delayed the held stream by the whole
+wait, which streams with no idle beat can't make up, so the next two starts of frame were
+again too far apart. On the RTL before the mend the bench's new cases end with::
+
+    [3171.515 us] frames 400 to 800 beats apart: both streams sent every beat and no frame pair formed
+    [19053.950 us] reset between the start-of-frame beats: both streams sent every beat and no frame pair formed
+
+The writer now takes the first start of frame as soon as the search is ready and lets its
+frame run into the line buffer alone, so its stream is never stalled. If the other stream
+drops more than 5,120 beats (16 rows) before its own start of frame, the frame started alone
+is given up, and its stream's counters and complete rows return to zero. The allowed offset
+is therefore one number, 16 rows, in the interface's Video streams section and its pairing
+rule. One 13-bit lead counter replaces the two 9-bit hold counters. A start of frame is also
+taken only after an abort has reached the search, since the search is still ready in the
+cycle after the abort pulse.
+
+The first form of the mend counted the rows that the frame running alone had taken. The
+existing ``+test=reset_both`` failed on it (live stream error, one abort, frame 1 numbered
+1): its live stream sends two rows of frame 0 and then waits for a whole previous frame,
+so the live frame never reached the limit and the next live start of frame arrived inside
+it. Counting the other stream's dropped beats, as the hold did, bounds the offset in the
+stream that is behind and passed every run.
+
+``SAMPLE_STALE`` at 15. The sample age saturates at 15, and the sample was usable while the
+age counted with the frame's start was at most ``SAMPLE_STALE``, which with 15 always holds.
+A sample is now unusable once the saturated age reads 15 before the frame start. The
+reference model keeps an age of up to 16 and reports at most 15.
+
+``sof`` with ``eol``. Between frames only a missing ``sof`` was checked, and while hunting no
+beat was, so a first beat with both started and paired a frame. ``eol`` on a start of frame
+is now a stream error in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the bench
+     - RTL before the mend (0735e86)
+     - Mended RTL
+   * - ``+test=back_to_back``
+     - no pair formed (offset case; the reset case, run apart, the same)
+     - BENCH PASS
+   * - ``+test=stale_limit``
+     - 13 errors, ``REGION_VERDICT_A`` 0x00000fff against 0, region tallies counted
+     - BENCH PASS
+   * - ``+test=streams``
+     - 9 errors, ``STREAM_STATUS`` 0 against 1, no abort counted
+     - BENCH PASS
+   * - ``+test=reset_core``
+     - 5 errors, no live stream error after a whole frame
+     - BENCH PASS
+   * - ``+test=misaligned``
+     - 5 errors, no previous stream error after a whole frame
+     - BENCH PASS
+
+These are runs of the four-state simulator. The sign-off bench in Verilator passed all 11
+runs (12 with ``OFM_CONFIRM_FAULTS``).
+
+Layouts
+-------
+
+Every level was laid out again by ``make``. The outline follows from the synthesized area,
+and the mended RTL's 644,670 um\ :sup:`2` of cells (run R11, 33,485 cells) round to the same
+core of 2,706.24 by 1,803.06 um as before. Three things had to change on the way.
+
+Pins. The base's pins were placed by the flow's pin placer inside their regions, so the
+first layout of the mended RTL (R11) moved the AXI, video, fault and status pins along their
+edges, and with them the ECO revision's::
+
+    pin_table: FAIL base: axi_araddr[2]: centre 1864.800 um in the notes, 1873.440 um in the abstract
+    pin-plan-check: FAIL flow/l135/pin_plan.csv differs from the ECO revision's pins
+
+A fault mend must not move a pin, so the base now places every signal pin in the floorplan
+from ``flow/pin_plan.csv``, written from the integration notes' table of the base revision,
+as the 135 MHz level places its pins from the ECO revision's plan. The plan written from the
+notes' ECO table equals the 135 MHz level's plan line for line, and the new layouts' pins
+equal both tables.
+
+Slew. On the layout with planned pins (R12) the whole run of the ECO revision (S33) failed
+``electrical`` at the slow corner, which takes 1.12 times the extracted capacitance::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst rebuffer9508/A 2.669 ns (at most 2.507), rebuffer9506/A 2.631 ns (at most 2.507)
+
+The net is a 3,053 um branch of ``scan_mode`` driven by an ``inv_2``, the same in the base.
+The routed repair calls repair_design only where a limit is broken at the extracted
+capacitance, so a margin given to it changed nothing (R12 again, 0 pins over its limits).
+The flow's repair now keeps 20% of each slew and capacitance limit in hand (R13), and a run
+of ``electrical`` alone passed 19 of 19 items on the base and on the 135 MHz level.
+
+Metal revision. The plan stopped on R11, where the router had put a buffer between the last
+fault register's output and the next scan input::
+
+    m1_plan: FAIL fault_q[2]$_DFFE_PP0P_ shifts into 0 flops, not one
+
+The plan now follows buffers from the register's output to the one scan input that it
+reaches. On R12 the spliced layout then broke the antenna rule at one spare gate, which a
+254 um run of new Metal2 reached before Metal3 joined the other load::
+
+    Net: net13858  Pin: spare_sg13g2_o21ai_1_3/B1  Layer: Metal3  Cumulative area ratio: 202.60  Required ratio: 200.00 (VIOLATED)
+
+The scratch route now runs the router's antenna repair with bridges alone and routes again
+(one bridge on R12). On E5 it found nothing to bridge, and the spliced layout has no antenna
+violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - How it was made
+     - Result
+   * - R11
+     - ``obelisk_ofm``
+     - synthesis (33,485 cells, 644,669.7 um\ :sup:`2`) and the whole flow, pins by the
+       placer
+     - 46,139 placed cells; setup 1.138 ns, hold 0.089 ns in the flow; pins moved
+   * - R12
+     - ``obelisk_ofm``
+     - R11 with the planned pins
+     - 46,096 placed cells; setup 1.223 ns, hold 0.097 ns in the flow; slew over at sign-off
+   * - R13
+     - ``obelisk_ofm``
+     - R12 with 20% slew and capacitance margin in the flow's repair
+     - 45,775 placed cells, 895,129 um\ :sup:`2`; setup 0.964 ns, hold 0.053 ns in the
+       flow; global route 8 tracks over on 7 edges, no edge short of tracks; 0 router
+       violations
+   * - E5
+     - ``obelisk_ofm_eco``
+     - ``make eco``, the committed ECO script on R13's routed database
+     - the 66 vehicle-motion pins moved, 1 antenna diode added, no cell moved, removed or
+       resized; setup 1.060 ns, hold 0.053 ns in the flow
+   * - L15
+     - ``obelisk_ofm_135``
+     - synthesis at 7.4074 ns (33,578 cells) and the level's whole flow, with the same
+       margin
+     - 46,347 placed cells, 900,220 um\ :sup:`2`; setup 0.158 ns, hold 0.093 ns in the
+       flow; global route 2 tracks over on 2 edges; 0 router violations
+   * - M3
+     - ``obelisk_ofm_eco_m1``
+     - synthesis with the option (33,434 cells) and ``make eco-m1`` on E5
+     - 13 spares used (3 flops, 3 ``mux2``, 3 ``o21ai``, 4 ``inv``), 31 nets rewired, 6 of
+       them on their held wiring; no cell added, moved or resized; no antenna violation
