@@ -223,10 +223,10 @@ clock tree are the same in both releases.
 ECO cell counts
 ---------------
 
-The ECO changed no cell of the base: sign-off's frozen check counts 0 cells added, moved,
-removed or resized and 66 nets rerouted (run S8), and the ECO script counts the same. The
-router cured the antenna ratio of 32 of the nets with layer jumpers and added no diode.
-The ECO uses none of the 600 cells allowed. The clock network is the base's, cell for cell and in connectivity, which the
+The ECO changed no logic cell of the base: sign-off's frozen check finds 0 changes to the
+logic, the clock tree and the outline, and only the 66 vehicle-motion pins moved (run S36).
+The ECO script added one antenna diode (``sg13g2_antennanp``) to a rerouted net and moved,
+removed or resized nothing, so it uses 1 of the 600 cells allowed. The clock network is the base's, cell for cell and in connectivity, which the
 frozen check's clock-tree item confirms, and ``make clock-check-eco`` measures the same
 insertion delay and skew as on the base.
 
@@ -274,12 +274,12 @@ should be driven by a cell no weaker than ``sg13g2_buf_4``, and each output driv
 Worst slack before and after the ECO
 ------------------------------------
 
-Worst slack in ns of each interface, from ``make paths`` on the base (sign-off run S7)
-and ``make paths-eco`` on the ECO (sign-off run S8), each on the parasitics that its sign-off
+Worst slack in ns of each interface, from ``make paths`` on the base (sign-off run S35)
+and ``make paths-eco`` on the ECO (sign-off run S36), each on the parasitics that its sign-off
 run extracted, with the revision's own constraints. Setup is at the slow corner and hold at
 the fast corner. Only the vehicle-motion, fault and status figures move. Their setup slack
 falls by 0.851 ns from the larger budgets alone, and the vehicle-motion inputs and
-``vm_ready`` lose a further 0.06 and 0.16 ns to the longer port nets.
+``vm_ready`` lose the rest to the longer port nets.
 
 .. list-table::
    :header-rows: 1
@@ -294,95 +294,95 @@ falls by 0.851 ns from the larger budgets alone, and the vehicle-motion inputs a
      - Hold shift, base
      - Hold shift, ECO
    * - vm inputs (``vm_valid``, ``vm_data``)
-     - 2.913
-     - 2.005
-     - 21.284
-     - 21.228
-     - 0.160
-     - 0.160
-     - 0.162
-     - 0.162
+     - 2.947
+     - 2.071
+     - 21.318
+     - 21.293
+     - 0.136
+     - 0.142
+     - 0.138
+     - 0.144
    * - ``vm_ready``
-     - 3.470
-     - 2.463
-     - 21.848
-     - 21.692
-     - 0.306
-     - 0.346
-     - 0.304
-     - 0.344
+     - 3.167
+     - 2.173
+     - 21.544
+     - 21.401
+     - 0.397
+     - 0.446
+     - 0.396
+     - 0.444
    * - faults and status (``flt_*``, ``sts_*``)
-     - 3.540
-     - 2.696
-     - 21.493
-     - 21.499
-     - 0.281
-     - 0.280
-     - 0.279
-     - 0.278
+     - 3.614
+     - 2.748
+     - 21.566
+     - 21.551
+     - 0.271
+     - 0.270
+     - 0.269
+     - 0.269
    * - AXI4-Lite inputs
-     - 7.291
-     - 7.291
-     - 21.140
-     - 21.140
-     - 0.172
-     - 0.172
-     - 0.032
-     - 0.032
+     - 7.352
+     - 7.352
+     - 21.213
+     - 21.213
+     - 0.159
+     - 0.159
+     - 0.035
+     - 0.035
    * - AXI4-Lite outputs
-     - 8.084
-     - 8.084
-     - 21.944
-     - 21.944
-     - 0.158
-     - 0.158
-     - 0.213
-     - 0.213
+     - 8.149
+     - 8.149
+     - 22.005
+     - 22.005
+     - 0.160
+     - 0.160
+     - 0.204
+     - 0.204
    * - ``axi_phase``
-     - 2.902
-     - 2.902
-     - 21.280
-     - 21.280
-     - 0.427
-     - 0.427
-     - 0.425
-     - 0.425
+     - 3.036
+     - 3.036
+     - 21.414
+     - 21.414
+     - 0.390
+     - 0.390
+     - 0.388
+     - 0.388
    * - video inputs
-     - 6.874
-     - 6.874
-     - 21.997
-     - 21.997
-     - 0.072
-     - 0.072
-     - 0.072
-     - 0.072
+     - 6.793
+     - 6.793
+     - 21.916
+     - 21.916
+     - 0.087
+     - 0.087
+     - 0.087
+     - 0.087
    * - video outputs
-     - 6.707
-     - 6.707
-     - 21.831
-     - 21.831
-     - 0.233
-     - 0.233
-     - 0.233
-     - 0.233
+     - 6.877
+     - 6.877
+     - 22.000
+     - 22.000
+     - 0.227
+     - 0.227
+     - 0.227
+     - 0.227
    * - scan inputs
-     - 3.098
-     - 3.098
-     - 21.044
-     - 21.044
-     - 0.137
-     - 0.137
-     - 0.137
-     - 0.137
+     - 3.312
+     - 3.312
+     - 21.258
+     - 21.258
+     - 0.116
+     - 0.116
+     - 0.116
+     - 0.116
    * - scan outputs (shift only)
      - no path
      - no path
-     - 19.656
-     - 19.656
+     - 20.396
+     - 20.396
      - no path
      - no path
-     - 0.414
-     - 0.414
+     - 0.373
+     - 0.373
 
 Timing models
 -------------
@@ -391,7 +391,8 @@ Timing models
 small wrapper with the SDC view's port delays and the ``sg13g2_buf_4`` boundary driver,
 and through the flat routed netlist with its parasitics. Setup is compared at the slow
 corner and hold at the fast corner, and the two must agree within 30 ps. A model whose
-``vm_ready`` arc is 100 ps late fails the comparison.
+``vm_ready`` arc is 100 ps late fails the comparison. The figures below are those of
+release 1.5's layouts; the check was not run on the layouts of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -443,14 +444,14 @@ raises the drop above the figure below.
    :header-rows: 1
 
    * - Figure
-     - Base (S7)
-     - ECO (S8)
+     - Base (S35)
+     - ECO (S36)
    * - Power on the workload at 117.5 MHz, typical corner
-     - 61.2 mW (release 1.1: 80.2 mW)
-     - 61.2 mW
+     - 60.4 mW (release 1.1: 80.2 mW)
+     - 60.4 mW
    * - Static IR drop, VDD and VSS, limit 2%
-     - 0.062% (0.74 mV) on VDD, 0.071% on VSS
-     - 0.062% (0.74 mV) on VDD, 0.071% on VSS
+     - 0.055% (0.66 mV) on VDD, 0.060% (0.72 mV) on VSS
+     - 0.055% (0.66 mV) on VDD, 0.060% (0.72 mV) on VSS
 
 Clocks and resets
 -----------------
@@ -458,9 +459,9 @@ Clocks and resets
 ``clk_core`` (117.5 MHz) and ``clk_video`` (74.25 MHz) are asynchronous to each other.
 The AXI clock is made inside the block by a clock gate that passes every second core
 pulse. Balance the chip's clock tree against the block's insertion delay, which the
-timing models carry: 2.47 ns from ``clk_core`` to the registers and macros at the slow
-corner, with 0.43 ns of skew over gated and ungated registers alike, in both revisions
-(``make clock-check`` on R10 and ``make clock-check-eco`` on E4).
+timing models carry: 2.40 ns from ``clk_core`` to the registers and macros at the slow
+corner, with 0.38 ns of skew over gated and ungated registers alike, in both revisions
+(``make clock-check`` on R13 and ``make clock-check-eco`` on E5).
 
 Both clocks must run while a reset pin is low. Each pin reaches every clock domain that it
 resets through a two-flop synchronizer, so each domain enters and leaves reset on edges of
@@ -472,9 +473,12 @@ Scan
 
 Every functional register is a scan flop (``sg13g2_sdfrbpq``) on one of eight chains, with
 scan data on ``SCD``, the scan enable on ``SCE`` and the output to the next flop on ``Q``. The
-chains are the same in both revisions, whose delivered netlists are identical, since the
-ECO changed no cell. ``make scan-views`` traced the table in the delivered netlists of R10
-and E4, and counted the flops whose clock passes a data clock gate or the AXI clock gate.
+chains are the same in both revisions, since the ECO changed no logic cell. The table was
+traced by ``make scan-views`` in release 1.5's netlists, with a count of the flops whose clock
+passes a data clock gate or the AXI clock gate. In the delivered netlists of release 1.6 (R13
+and E5) chains 0 to 6 hold 1,073 or 1,074 flops (chains 3 and 6 the longer) and chain 7 holds
+664, 8,177 in all, and each delivered scan chain view gives its own order; the gated counts
+were not taken again.
 
 .. list-table::
    :header-rows: 1
