@@ -14,7 +14,7 @@ BUILD ?= build
 DESIGN := obelisk_ofm
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-PDK_ROOT ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
