@@ -8,7 +8,7 @@ on wire estimates, so it is an estimate until the layout is routed and extracted
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
 its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
-runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. The metal revision's are those of its whole run S24; its layouts M1 and M2 took under a minute each. Release 1.5's runs S25 to S32 gave the same figures. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
+runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. The metal revision's are those of its whole run S24; its layouts M1 and M2 took under a minute each. Release 1.5's runs S25 to S32 gave the same figures. Release 1.6's whole runs S34 to S36 and the record run S37 wrote the figures of its layouts, which ``signoff.csv`` now holds. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -755,6 +755,138 @@ them.
      - 0
      - 908,096
      - release-1.5
+
+   * - R11
+     - a618544
+     - final layout of the mended RTL, pins by the pin placer; pins moved off the notes
+     - 1.138 (flow)
+     - 0
+     - 0.089 (flow)
+     - 20 tracks on 18 edges
+     - 0
+     - 898,618
+     - release-1.6
+   * - R12
+     - a618544
+     - R11 with every pin from the plan written from the integration notes; slew over at sign-off (S33)
+     - 1.223 (flow)
+     - 0
+     - 0.097 (flow)
+     - 12 tracks on 10 edges
+     - 0
+     - 901,989
+     - release-1.6
+   * - R13
+     - a618544
+     - R12 with 20% slew and capacitance margin in the flow's repair; the base of release 1.6
+     - 0.964 (flow)
+     - 0
+     - 0.053 (flow)
+     - 8 tracks on 7 edges
+     - 0
+     - 895,129
+     - release-1.6
+   * - E5
+     - a618544
+     - ECO on R13, 1 antenna diode added
+     - 1.060 (flow)
+     - 0
+     - 0.053 (flow)
+     -
+     - 0
+     - 895,129
+     - release-1.6
+   * - L15
+     - a618544
+     - the 135 MHz level of the mended RTL with the same margin
+     - 0.158 (flow)
+     - 0
+     - 0.093 (flow)
+     - 2 tracks on 2 edges
+     - 0
+     - 900,220
+     - release-1.6
+   * - M3
+     - a618544
+     - metal revision on E5, plan through scan buffers, antenna bridges in the scratch route
+     -
+     -
+     -
+     -
+     - 0
+     - 895,129
+     - release-1.6
+   * - S33
+     - a618544
+     - whole sign-off of R12's ECO revision, stopped after electrical failed (slew 2.669 ns against 2.507 ns); slack passed
+     -
+     -
+     -
+     -
+     -
+     - 901,989
+     - release-1.6
+
+   * - S34
+     - a618544
+     - whole sign-off of M3 with --record, WHOLE_M1_SHORT
+     - M1_SETUP_V
+     - 0
+     - M1_HOLD_V
+     -
+     - 0
+     - 895,134
+     - release-1.6
+   * - S35
+     - a618544
+     - whole sign-off of R13 with --record, SIGNOFF PASS, 30 passed
+     - 1.164
+     - 0
+     - 0.035
+     - 8 tracks on 7 edges (R13)
+     - 0
+     - 895,129
+     - release-1.6
+   * - S36
+     - a618544
+     - whole sign-off of E5 with --record, SIGNOFF PASS, 31 passed
+     - 1.164
+     - 0
+     - 0.035
+     -
+     - 0
+     - 895,134
+     - release-1.6
+   * - S37
+     - a618544
+     - record run of L15 (bench, placement, timing, power, size, routing), 8 checks passed
+     - 0.206
+     - 0
+     - 0.063
+     - 2 tracks on 2 edges (L15)
+     -
+     - 900,220
+     - release-1.6
+   * - S38
+     - a618544
+     - release run of E5, stopped after a few minutes with no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.6
+   * - S39
+     - a618544
+     - release run of R13, stopped after a few minutes with no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.6
 
 The floorplan check in CI runs on every placement. Its first run on R2 found the scan-out
 gates and spare cells without supply connections (record placed-timing).

@@ -153,3 +153,60 @@ violation.
      - synthesis with the option (33,434 cells) and ``make eco-m1`` on E5
      - 13 spares used (3 flops, 3 ``mux2``, 3 ``o21ai``, 4 ``inv``), 31 nets rewired, 6 of
        them on their held wiring; no cell added, moved or resized; no antenna violation
+
+Sign-off
+--------
+
+The whole runs ran three side by side in the working build, each ``signoff run --record -j
+5``, with the project's own checks beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and layout
+     - Verdict
+     - Setup, hold (ns)
+     - Power (mW)
+     - Time (s)
+   * - S34
+     - ``obelisk_ofm_eco_m1``, M3
+     - WHOLE_M1
+     - M1_SLACK
+     - M1_POWER
+     - WHOLE_M1_TIME
+   * - S35
+     - ``obelisk_ofm``, R13
+     - SIGNOFF PASS, 30 passed (frozen, levels and faults not applicable, record written)
+     - 1.164, 0.035
+     - 60.400
+     - 9,006
+   * - S36
+     - ``obelisk_ofm_eco``, E5
+     - SIGNOFF PASS, 31 passed (levels and faults not applicable, record written)
+     - 1.164, 0.035
+     - 60.400
+     - 8,620
+   * - S37
+     - ``obelisk_ofm_135``, L15, record run of bench, placement, timing, power, size and routing
+     - 8 checks passed, none failed (SIGNOFF PARTIAL, as for any run of some checks; record written)
+     - 0.206, 0.063
+     - 68.567
+     - about 3,100
+
+Every check of S35 and S36 passed at its first run: coverage 100% of lines and 98.5% of
+branches, 30 of 30 and 20 of 20 mutants caught, static drop 0.055% on VDD and 0.060% on VSS,
+0 DRC markers with the kit's extra rules, LVS clean, 0 router violations, and the bench's
+eleven runs took 158 s together. The release runs S38 (ECO revision) and S39 (base) were
+started and stopped after a few minutes, with no verdict, to leave the machine to CI and to
+S34; the release runs of the metal revision (S40) and of the 135 MHz level (S41) and the
+level's whole run were not made, for lack of time.
+
+Own checks on the release 1.6 layouts (before the whole runs, except the paths): 29 targets of
+``make own-checks`` passed (among them the pin tables, 241 of 241 pins in both revisions, the
+clock checks, insertion delay 2.398 ns and skew 0.381 ns for the base, ECO and metal revision
+and 2.422 and 0.513 ns for the 135 MHz level, and ``make mask-xor``, Metal1 23 shapes removed
+and 48 added, Via1 23 and 26, Metal2 87 and 267, Via2 7 and 78, Metal3 10 and 124), and ``make
+antenna-strict`` found 0 markers on all four layouts in 1,736 s (run A2). ``make
+gating-timing``, ``make model-check-views``, ``make sdc-views-timing`` and ``make
+power-groups`` were not run.

@@ -18,19 +18,19 @@ obelisk_ofm,wire_length_um,3.77921e+06
 obelisk_ofm_135,bench_block_cycles,274
 obelisk_ofm_135,bench_steady_from_ns,422334
 obelisk_ofm_135,bench_steady_to_ns,7.82702e+06
-obelisk_ofm_135,cell_area_um2,908096
+obelisk_ofm_135,cell_area_um2,900220
 obelisk_ofm_135,core_area_um2,4.87951e+06
 obelisk_ofm_135,die_area_um2,4.9777e+06
 obelisk_ofm_135,excepted_endpoints,256
 obelisk_ofm_135,exceptions,15
-obelisk_ofm_135,hold_slack_ns,0.040636
+obelisk_ofm_135,hold_slack_ns,0.063027
 obelisk_ofm_135,max_delays_ns,47.4074
 obelisk_ofm_135,period_ns,7.4074
-obelisk_ofm_135,power_mw,68.9392
-obelisk_ofm_135,setup_slack_ns,0.151918
-obelisk_ofm_135,synth_cells,33763
-obelisk_ofm_135,timed_endpoints,38652
-obelisk_ofm_135,wire_length_um,3.82497e+06
+obelisk_ofm_135,power_mw,68.5669
+obelisk_ofm_135,setup_slack_ns,0.205748
+obelisk_ofm_135,synth_cells,33578
+obelisk_ofm_135,timed_endpoints,38524
+obelisk_ofm_135,wire_length_um,3.81989e+06
 obelisk_ofm_eco,bench_block_cycles,274
 obelisk_ofm_eco,bench_steady_from_ns,422334
 obelisk_ofm_eco,bench_steady_to_ns,7.82702e+06
