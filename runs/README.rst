@@ -8,7 +8,7 @@ on wire estimates, so it is an estimate until the layout is routed and extracted
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
 its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
-runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. The metal revision's are those of its whole run S24; its layouts M1 and M2 took under a minute each. Release 1.5's runs S25 to S32 gave the same figures. Release 1.6's whole runs S34 to S36 and the record run S37 wrote the figures of its layouts, which ``signoff.csv`` now holds. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
+runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. The metal revision's are those of its whole run S24; its layouts M1 and M2 took under a minute each. Release 1.5's runs S25 to S32 gave the same figures. Release 1.6's whole runs S35 and S36 and the record run S37 wrote the figures of its base, ECO and 135 MHz layouts, which ``signoff.csv`` now holds; the metal revision's whole run S34 had not ended when the work stopped, so its rows are still those of S24. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -829,10 +829,10 @@ them.
 
    * - S34
      - a618544
-     - whole sign-off of M3 with --record, WHOLE_M1_SHORT
-     - M1_SETUP_V
-     - 0
-     - M1_HOLD_V
+     - whole sign-off of M3 with --record, not ended at the close of work, 31 of 33 checks passed
+     -
+     -
+     -
      -
      - 0
      - 895,134

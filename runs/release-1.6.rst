@@ -171,10 +171,10 @@ The whole runs ran three side by side in the working build, each ``signoff run -
      - Time (s)
    * - S34
      - ``obelisk_ofm_eco_m1``, M3
-     - WHOLE_M1
-     - M1_SLACK
-     - M1_POWER
-     - WHOLE_M1_TIME
+     - not ended at the close of work: 31 of 33 checks passed, none failed; 5 of the 9 deliberate faults had each failed the bench
+     - slack passed; not recorded
+     - power passed; not recorded
+     - stopped with the work
    * - S35
      - ``obelisk_ofm``, R13
      - SIGNOFF PASS, 30 passed (frozen, levels and faults not applicable, record written)
@@ -200,7 +200,10 @@ branches, 30 of 30 and 20 of 20 mutants caught, static drop 0.055% on VDD and 0.
 eleven runs took 158 s together. The release runs S38 (ECO revision) and S39 (base) were
 started and stopped after a few minutes, with no verdict, to leave the machine to CI and to
 S34; the release runs of the metal revision (S40) and of the 135 MHz level (S41) and the
-level's whole run were not made, for lack of time.
+135 MHz level's whole run were not made, for lack of time. S34 had not ended when the work
+stopped: every check but ``faults`` and ``record`` had passed (frozen 13 of 13, equiv 6 of 6,
+slack, power, DRC, LVS, bench, gatesim and mutants among them), and 5 of the 9 deliberate
+faults had each failed the bench, as they must. Its record is therefore release 1.5's.
 
 Own checks on the release 1.6 layouts (before the whole runs, except the paths): 29 targets of
 ``make own-checks`` passed (among them the pin tables, 241 of 241 pins in both revisions, the
