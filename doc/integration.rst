@@ -58,13 +58,14 @@ The SDC views stand alone. The project's own constraints compute each port delay
 time against the register nearest the mean clock arrival, which needs the routed block.
 The views were written from the timed routed session of each mode at the slow corner.
 Each port delay counts from the mean arrival that the header gives (functional mode:
-``clk_core`` 2.327 ns, ``clk_axi`` 2.414 ns, ``clk_video`` 0.815 ns, in both revisions),
-and is then shifted so that the port's worst slack equals that under the project's
-constraints, timed with the delivered parasitics. The AXI ports count from a virtual
-clock, ``clk_axi_virtual``, with the AXI clock's period (17.02 ns) and waveform, whose edges
-lie at ``clk_core``. At the chip, give it the latency that ``clk_core`` has at the block's
-port. Since it has no path in the block, a flat run with the timer's default settings
-gives the AXI ports no reconvergence credit beyond what the block's sign-off gives.
+``clk_core`` 2.263 ns, ``clk_axi`` 2.355 ns, ``clk_video`` 0.917 ns, in both revisions and
+the metal revision of release 1.6), and is then shifted so that the port's worst slack
+equals that under the project's constraints, timed with the delivered parasitics. The AXI
+ports count from a virtual clock, ``clk_axi_virtual``, with the AXI clock's period (17.02
+ns) and waveform, whose edges lie at ``clk_core``. At the chip, give it the latency that
+``clk_core`` has at the block's port. Since it has no path in the block, a flat run with the
+timer's default settings gives the AXI ports no reconvergence credit beyond what the block's
+sign-off gives.
 
 ``make sdc-views-check`` reads every view in a fresh timing session on the view netlist and
 Liberty, requires no warning, and requires a copy that names a missing port to fail.
@@ -77,10 +78,11 @@ which the target writes into the revision's ``work`` folder. Each path must agre
 ports from the AXI clock itself, as the views of release 1.0 did (up to 208 ps of credit),
 and one whose ``vm_valid`` input delay is 100 ps late (91 ps below sign-off on its path).
 
-In both revisions every port path agrees with sign-off within 0.5 ps, in both modes and at
-both corners (``make sdc-views-timing`` on the views of release 1.3 against the whole
-sign-off runs S9 and S10 of release 1.2, whose layouts are the same). The target took 8
-minutes for both revisions on four threads.
+In the base, the ECO revision and the metal revision every port path agrees with sign-off
+within 0.5 ps, and in the 135 MHz level within 1 ps, in both modes and at both corners
+(``make sdc-views-timing`` on the views of the release 1.6 layouts against the whole
+sign-off runs S35, S36, S40 and S41). The target took 12 minutes for the four levels on four
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +108,7 @@ minutes for both revisions on four threads.
      - 32
      - under 0.5 ps
    * - AXI
-     - 188, 190
+     - 190, 190
      - 194
      - under 0.5 ps
    * - resets
@@ -391,8 +393,9 @@ Timing models
 small wrapper with the SDC view's port delays and the ``sg13g2_buf_4`` boundary driver,
 and through the flat routed netlist with its parasitics. Setup is compared at the slow
 corner and hold at the fast corner, and the two must agree within 30 ps. A model whose
-``vm_ready`` arc is 100 ps late fails the comparison. The figures below are those of
-release 1.5's layouts; the check was not run on the layouts of release 1.6.
+``vm_ready`` arc is 100 ps late fails the comparison. The figures below are those of the
+release 1.6 layouts (R13, E5, L15 and M3), on the parasitics of the whole sign-off runs S35,
+S36, S41 and S40.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +404,17 @@ release 1.5's layouts; the check was not run on the layouts of release 1.6.
      - Slow corner, setup
      - Fast corner, hold
    * - base
-     - every interface within 21 ps (scan inputs of ``clk_video`` the largest)
-     - every interface within 12 ps
+     - every interface within 10 ps (scan inputs of ``clk_video`` the largest)
+     - every interface within 6 ps
    * - ECO
+     - every interface within 10 ps
+     - every interface within 6 ps
+   * - 135 MHz level
      - every interface within 21 ps
      - every interface within 12 ps
+   * - metal revision
+     - every interface within 10 ps
+     - every interface within 6 ps
 
 In release 1.0 the ECO's slow model read the vehicle-motion inputs 56 ps below the flat
 layout, since a Liberty pin lumps the whole boundary net, which was then up to 1.5 mm long.
@@ -644,9 +653,9 @@ the ECO revision. Release 1.4 (commit 88b71f7) releases it beside the two revisi
   budgets of the ECO revision, the scan chains' ports, clocks and protocol.
 * Changed: every view. ``make views`` writes them into ``build/views/l135`` under the same
   file names. The chip takes the level's timing models and SDC views with it, and its own
-  clock at 7.4074 ns. The functional view's mean arrivals are ``clk_core`` 2.215 ns,
-  ``clk_axi`` 2.270 ns and ``clk_video`` 0.964 ns (the ECO revision's 2.327, 2.414 and 0.815
-  ns), so every port delay in the view differs from the ECO revision's.
+  clock at 7.4074 ns. The functional view's mean arrivals in release 1.6 are ``clk_core``
+  2.311 ns, ``clk_axi`` 2.356 ns and ``clk_video`` 0.798 ns (the ECO revision's 2.263, 2.355
+  and 0.917 ns), so every port delay in the view differs from the ECO revision's.
 * Antenna: every input that drives a cell has an ``sg13g2_antennanp`` on its port net beside
   the first cell that it drives (169 diodes; the 13 inputs that the register map ignores drive
   none). The abstract gives each such pin its diode's diffusion, 2.0154 um2, as
@@ -672,24 +681,24 @@ below.
      - Shapes removed
      - Shapes added
    * - Metal1
-     - 21
-     - 36
+     - 23
+     - 48
    * - Via1
-     - 21
-     - 22
+     - 23
+     - 26
    * - Metal2
-     - 83
-     - 248
+     - 87
+     - 267
    * - Via2
-     - 4
-     - 79
+     - 7
+     - 78
    * - Metal3
-     - 4
-     - 127
+     - 10
+     - 124
 
-The counts come from ``make mask-xor``, which compares the two GDS files layer by layer and
-counts a via on each of its via cell's layers. Every other mask, the base layers and Via3 to
-TopMetal2, is the ECO revision's.
+The counts come from ``make mask-xor`` on layout M3 of release 1.6, which compares the two GDS
+files layer by layer and counts a via on each of its via cell's layers. Every other mask, the
+base layers and Via3 to TopMetal2, is the ECO revision's.
 
 * Unchanged for the chip: the cell name ``obelisk_ofm``, the outline, every signal pin's name,
   direction, layer, shape and place (``make pin-match-m1`` compares the abstract with the ECO
