@@ -51,16 +51,16 @@ obelisk_ofm_eco,wire_length_um,3.78837e+06
 obelisk_ofm_eco_m1,bench_block_cycles,274
 obelisk_ofm_eco_m1,bench_steady_from_ns,422334
 obelisk_ofm_eco_m1,bench_steady_to_ns,7.82702e+06
-obelisk_ofm_eco_m1,cell_area_um2,902111
+obelisk_ofm_eco_m1,cell_area_um2,895134
 obelisk_ofm_eco_m1,core_area_um2,4.87951e+06
 obelisk_ofm_eco_m1,die_area_um2,4.9777e+06
 obelisk_ofm_eco_m1,excepted_endpoints,252
 obelisk_ofm_eco_m1,exceptions,15
-obelisk_ofm_eco_m1,hold_slack_ns,0.030052
+obelisk_ofm_eco_m1,hold_slack_ns,0.03509
 obelisk_ofm_eco_m1,max_delays_ns,48.5106
 obelisk_ofm_eco_m1,period_ns,8.5106
-obelisk_ofm_eco_m1,power_mw,61.1717
-obelisk_ofm_eco_m1,setup_slack_ns,1.0316
-obelisk_ofm_eco_m1,synth_cells,33448
-obelisk_ofm_eco_m1,timed_endpoints,38620
-obelisk_ofm_eco_m1,wire_length_um,3.804e+06
+obelisk_ofm_eco_m1,power_mw,60.401
+obelisk_ofm_eco_m1,setup_slack_ns,1.16422
+obelisk_ofm_eco_m1,synth_cells,33434
+obelisk_ofm_eco_m1,timed_endpoints,38544
+obelisk_ofm_eco_m1,wire_length_um,3.79017e+06
