@@ -1,4 +1,4 @@
-Release 1.6: three faults mended, every level laid out again (R11 to R13, E5, L15, M3, S33 to S41)
+Release 1.6: three faults mended, every level laid out again (R11 to R13, E5, L15, M3, S33 to S45)
 ==================================================================================================
 
 Three faults were found at the ports of every level, in the line writer and the flow
@@ -157,8 +157,18 @@ violation.
 Sign-off
 --------
 
-The whole runs ran three side by side in the working build, each ``signoff run --record -j
-5``, with the project's own checks beside them:
+The first whole runs ran three side by side in the working build, each ``signoff run
+--record -j 5``, with the project's own checks beside them. The metal revision's whole run
+S34 had not ended when that work stopped (31 of 33 checks passed, none failed, 5 of the 9
+deliberate faults caught, no record written), and the first release runs S38 (ECO revision)
+and S39 (base) were stopped after a few minutes with no verdict, to leave the machine to CI
+and to S34. The runs were then made again on the same layouts, built from commit b1ee280,
+three and for a few minutes four side by side, each at ``-j 5``: the whole runs S40 and S41
+with ``--record``, and the release runs S42 to S45 (``signoff run --release --out``), each in
+a folder of its own. S42, S43 and S45 started after the whole run of their level had written
+its record; S44 started about 10 minutes before S40 wrote the metal revision's, and had not
+reached its record check when the work stopped: its nine deliberate faults, which run after
+every other check, were still running, so the metal revision has no release verdict.
 
 .. list-table::
    :header-rows: 1
@@ -193,23 +203,81 @@ The whole runs ran three side by side in the working build, each ``signoff run -
      - 0.206, 0.063
      - 68.567
      - about 3,100
+   * - S40
+     - ``obelisk_ofm_eco_m1``, M3, whole run
+     - SIGNOFF PASS, 32 passed, nothing open (levels not applicable; the 9 deliberate faults each failed the bench; record written)
+     - 1.164, 0.035
+     - 60.401
+     - 12,133
+   * - S41
+     - ``obelisk_ofm_135``, L15, whole run
+     - SIGNOFF PASS, 30 passed (frozen, levels and faults not applicable, record written: the
+       figures of S37, unchanged)
+     - 0.206, 0.063
+     - 68.567
+     - 7,682
+   * - S42
+     - ``obelisk_ofm``, R13, release run
+     - SIGNOFF PASS, 31 passed (frozen, levels and faults not applicable; record compared)
+     - 1.164, 0.035
+     - 60.400
+     - 5,918
+   * - S43
+     - ``obelisk_ofm_eco``, E5, release run
+     - SIGNOFF PASS, 32 passed, nothing open (levels and faults not applicable)
+     - 1.164, 0.035
+     - 60.400
+     - 5,490
+   * - S44
+     - ``obelisk_ofm_eco_m1``, M3, release run
+     - not ended: stopped with the work after about 155 minutes, 31 checks passed and none failed, no verdict
+     - slack passed; not recorded
+     - power passed; not recorded
+     - -
+   * - S45
+     - ``obelisk_ofm_135``, L15, release run
+     - SIGNOFF PASS, 31 passed, nothing open (frozen, levels and faults not applicable)
+     - 0.206, 0.063
+     - 68.567
+     - 5,717
 
 Every check of S35 and S36 passed at its first run: coverage 100% of lines and 98.5% of
 branches, 30 of 30 and 20 of 20 mutants caught, static drop 0.055% on VDD and 0.060% on VSS,
 0 DRC markers with the kit's extra rules, LVS clean, 0 router violations, and the bench's
-eleven runs took 158 s together. The release runs S38 (ECO revision) and S39 (base) were
-started and stopped after a few minutes, with no verdict, to leave the machine to CI and to
-S34; the release runs of the metal revision (S40) and of the 135 MHz level (S41) and the
-135 MHz level's whole run were not made, for lack of time. S34 had not ended when the work
-stopped: every check but ``faults`` and ``record`` had passed (frozen 13 of 13, equiv 6 of 6,
-slack, power, DRC, LVS, bench, gatesim and mutants among them), and 5 of the 9 deliberate
-faults had each failed the bench, as they must. Its record is therefore release 1.5's.
+eleven runs took 158 s together. S41 gave the 135 MHz level the same coverage and mutant
+figures, a static drop of 0.167% on VDD and 0.169% on VSS, 0 DRC markers, LVS clean and 0
+router violations. S40 gave the metal revision the ECO revision's slack, power within 0.001 mW,
+coverage 100% of lines and 98.6% of branches, 30 of 30 and 20 of 20 mutants caught, 0 DRC
+markers with the kit's extra rules, LVS clean and ``frozen`` 13 of 13 items, and each of the
+nine deliberate faults failed the bench (five in the misaligned run, four in the confirm
+run); its bench's twelve runs took 253 s together. The release runs leave out the kit's extra
+DRC rules and the density rules for a block of over 10,000 cells, as sign-off notes.
 
-Own checks on the release 1.6 layouts (before the whole runs, except the paths): 29 targets of
-``make own-checks`` passed (among them the pin tables, 241 of 241 pins in both revisions, the
-clock checks, insertion delay 2.398 ns and skew 0.381 ns for the base, ECO and metal revision
-and 2.422 and 0.513 ns for the 135 MHz level, and ``make mask-xor``, Metal1 23 shapes removed
-and 48 added, Via1 23 and 26, Metal2 87 and 267, Via2 7 and 78, Metal3 10 and 124), and ``make
-antenna-strict`` found 0 markers on all four layouts in 1,736 s (run A2). ``make
-gating-timing``, ``make model-check-views``, ``make sdc-views-timing`` and ``make
-power-groups`` were not run.
+Own checks on the release 1.6 layouts: 29 targets of ``make own-checks`` passed before the
+whole runs, with six left out, ``make antenna-strict``, ``make gate-activity`` and the four
+below (among them the pin tables, 241 of 241 pins in both
+revisions, the clock checks, insertion delay 2.398 ns and skew 0.381 ns for the base, ECO
+and metal revision and 2.422 and 0.513 ns for the 135 MHz level, and ``make mask-xor``,
+Metal1 23 shapes removed and 48 added, Via1 23 and 26, Metal2 87 and 267, Via2 7 and 78,
+Metal3 10 and 124); ``make antenna-strict`` found 0 markers on all four layouts in 1,736 s
+(run A2); ``make gate-activity`` ran on the mended RTL (run G2). With the parasitics of S35,
+S36, S40 and S41 (those of S40 were written before its end, and the layout is the same):
+
+* ``make gating-timing`` passed in 74 s: worst gate setup 1.501 ns and gate hold 0.260 ns in
+  the base, ECO and metal revision, 0.997 and 0.258 ns at 135 MHz; the paths from
+  free-running to gated registers keep 0.103 ns of hold (0.094 ns at 135 MHz). Both broken
+  constraint files failed.
+* ``make model-check-views`` passed in 821 s: the models agree with the flat layout within 10
+  ps at the slow corner and 6 ps at the fast in the base, ECO and metal revision, and within
+  21 and 12 ps at 135 MHz, ``clk_video``'s scan inputs the largest each time; the model
+  with a late ``vm_ready`` failed.
+* ``make sdc-views-timing`` passed in 721 s: every port path of both modes at both corners
+  agrees with sign-off within 0.5 ps (1 ps at 135 MHz); both broken views failed.
+* ``make paths-135`` on S41: setup slack of the vehicle-motion inputs 1.957 ns, ``vm_ready``
+  2.285 ns, faults and status 2.570 ns, the AXI inputs 6.170 ns; worst hold 0.062 ns, on the
+  AXI inputs in shift mode (0.091 ns in functional mode, on the video inputs).
+* ``make power-groups`` passed in 13 s: the groups add up to sign-off's total in every
+  level (base and ECO revision 60.400 mW: clock network 13.365, registers 26.571,
+  combinational logic 11.157 and macros 9.307 mW; metal revision 60.401 mW; 135 MHz level
+  68.567 mW: 14.622, 30.320, 12.961 and 10.664 mW), and the copy without the instance of the
+  most power failed.
