@@ -167,8 +167,9 @@ three and for a few minutes four side by side, each at ``-j 5``: the whole runs 
 with ``--record``, and the release runs S42 to S45 (``signoff run --release --out``), each in
 a folder of its own. S42, S43 and S45 started after the whole run of their level had written
 its record; S44 started about 10 minutes before S40 wrote the metal revision's, and had not
-reached its record check when the work stopped: its nine deliberate faults, which run after
-every other check, were still running, so the metal revision has no release verdict.
+reached its record check when the work stopped, after about 155 minutes: of its nine
+deliberate faults, which run after every other check, five had each failed the bench in its
+logs and four had not yet run, so the metal revision has no release verdict.
 
 .. list-table::
    :header-rows: 1
