@@ -8,7 +8,7 @@ on wire estimates, so it is an estimate until the layout is routed and extracted
 sign-off runs (S) give sign-off's extracted slack, and their hold column is the worst over
 both modes and every corner. ``signoff.csv`` holds the figures of the gated base (S7) and of
 its ECO revision (S8, ``make record-eco``), written by ``signoff run --record``, which later
-runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. The metal revision's are those of its whole run S24; its layouts M1 and M2 took under a minute each. Release 1.5's runs S25 to S32 gave the same figures. Release 1.6's whole runs S35, S36, S41 and S40 wrote the figures of its base, ECO, 135 MHz and metal revision layouts, which ``signoff.csv`` now holds (the record run S37 of some checks had written the 135 MHz level's same figures before S41); its release runs S42, S43 and S45 compared with them, and the metal revision's release run S44 had not ended when the work stopped. Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
+runs are compared with; release 1.2's runs S9 to S12 and release 1.3's S13 to S16 gave the same figures. The 135 MHz level's figures are those of its whole run S17; release 1.4's runs S18 to S23 gave the same figures. The metal revision's are those of its whole run S24; its layouts M1 and M2 took under a minute each. Release 1.5's runs S25 to S32 gave the same figures. Release 1.6's whole runs S35, S36, S41 and S40 wrote the figures of its base, ECO, 135 MHz and metal revision layouts, which ``signoff.csv`` now holds (the record run S37 of some checks had written the 135 MHz level's same figures before S41); its release runs S42, S43, S45 and S46 compared with them (the metal revision's first release run S44 was stopped with the work before its verdict). Its layout runs L1 to L14 took about two minutes each, and their slack is the flow's own figure. Release 1.1's were those of S3 and of the record run of E3. The
 hold, overflow and DRC columns stay empty until a run reaches the stage that measures
 them.
 
@@ -929,7 +929,7 @@ them.
      - release-1.6
    * - S44
      - a618544
-     - release run of M3, not ended: stopped with the work after about 155 minutes, 31 checks passed and none failed, no verdict
+     - release run of M3, stopped with the work after about 155 minutes with no verdict (31 checks passed, none failed)
      -
      -
      -
@@ -946,6 +946,16 @@ them.
      -
      - 0
      - 900,220
+     - release-1.6
+   * - S46
+     - a618544
+     - release run of M3, SIGNOFF PASS, 33 passed, nothing open (levels not applicable; the 9 deliberate faults each failed the bench; record compared)
+     - 1.164
+     - 0
+     - 0.035
+     -
+     - 0
+     - 895,134
      - release-1.6
 
 The floorplan check in CI runs on every placement. Its first run on R2 found the scan-out

@@ -1,4 +1,4 @@
-Release 1.6: three faults mended, every level laid out again (R11 to R13, E5, L15, M3, S33 to S45)
+Release 1.6: three faults mended, every level laid out again (R11 to R13, E5, L15, M3, S33 to S46)
 ==================================================================================================
 
 Three faults were found at the ports of every level, in the line writer and the flow
@@ -169,7 +169,24 @@ a folder of its own. S42, S43 and S45 started after the whole run of their level
 its record; S44 started about 10 minutes before S40 wrote the metal revision's, and had not
 reached its record check when the work stopped, after about 155 minutes: of its nine
 deliberate faults, which run after every other check, five had each failed the bench in its
-logs and four had not yet run, so the metal revision has no release verdict.
+logs and four had not yet run. The metal revision's release run was then made again on the
+same layout, alone but for ``make own-checks``, at ``-j 12``: S46 (``signoff run
+signoff/obelisk_ofm_eco_m1.toml --release -j 12 --out build/signoff/release_m1``) ended
+SIGNOFF PASS, 33 passed, in 6,328 s. Its record check compared the 16 figures of
+``runs/signoff.csv`` that S40 wrote and found each equal; its nine deliberate faults each
+failed the bench again, five in the misaligned run and four in the confirm run, and the
+faults check took 2,626 s of the run. Lines of S46's output:
+
+::
+
+  PASS  frozen       13 of 13 items passed, 555 s
+  PASS  gatesim      24 of 24 items passed, 3440 s
+  PASS  mutants      2 of 2 items passed, 3687 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 2626 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS obelisk_ofm_eco_m1: 33 passed; not applicable: levels
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +248,7 @@ logs and four had not yet run, so the metal revision has no release verdict.
      - 5,490
    * - S44
      - ``obelisk_ofm_eco_m1``, M3, release run
-     - not ended: stopped with the work after about 155 minutes, 31 checks passed and none failed, no verdict
+     - stopped with the work after about 155 minutes with no verdict: 31 checks passed, none failed
      - slack passed; not recorded
      - power passed; not recorded
      - -
@@ -241,6 +258,12 @@ logs and four had not yet run, so the metal revision has no release verdict.
      - 0.206, 0.063
      - 68.567
      - 5,717
+   * - S46
+     - ``obelisk_ofm_eco_m1``, M3, release run at ``-j 12``
+     - SIGNOFF PASS, 33 passed, nothing open (levels not applicable; the 9 deliberate faults each failed the bench; record compared)
+     - 1.164, 0.035
+     - 60.401
+     - 6,328
 
 Every check of S35 and S36 passed at its first run: coverage 100% of lines and 98.5% of
 branches, 30 of 30 and 20 of 20 mutants caught, static drop 0.055% on VDD and 0.060% on VSS,
@@ -254,7 +277,10 @@ nine deliberate faults failed the bench (five in the misaligned run, four in the
 run); its bench's twelve runs took 253 s together. The release runs leave out the kit's extra
 DRC rules and the density rules for a block of over 10,000 cells, as sign-off notes.
 
-Own checks on the release 1.6 layouts: 29 targets of ``make own-checks`` passed before the
+Own checks on the release 1.6 layouts: ``make own-checks`` ran as one target beside S46,
+after every whole run had ended, and passed all 35 checks in 5,184 s; its clock, scan, model,
+antenna, power-group and mask figures were the same as those below.
+Before that the checks had run in parts: 29 targets of ``make own-checks`` passed before the
 whole runs, with six left out, ``make antenna-strict``, ``make gate-activity`` and the four
 below (among them the pin tables, 241 of 241 pins in both
 revisions, the clock checks, insertion delay 2.398 ns and skew 0.381 ns for the base, ECO
